@@ -45,13 +45,25 @@ Power
 
 The M9 straps are the supply pins of the macro. VDD straps lie at x = 6.28 +
 12k um and VSS straps at x = 3.08 + 12k um, from y = 1.07 to 157 um, and the
-three easternmost stop at y = 125.4 um below the keep-out. We assume the
-SoC's bumps give each rail a feed point every 48 um in both directions (the
-multiple of the strap pitch nearest a 50 um bump pitch), and the static
-IR analysis feeds each rail only at those points on the M9 straps, so its
-3% covers the path from the bump to the cells. A different bump pitch at the
-top needs the analysis to be repeated with its own points. The SRAMs are
-counted at 3 mW each.
+three easternmost stop at y = 125.4 um below the keep-out. The M8 straps
+under them lie at the same offsets in y (VDD at y = 6.28 + 12k um, VSS at
+3.08 + 12k um). The analysis assumes that the SoC's bumps give each rail a
+feed point every 48 um in both directions over the whole block (the multiple
+of the strap pitch nearest a 50 um bump pitch), each on a crossing of its
+rail's M8 and M9 straps, where the bump's via stack lands: VDD at
+(30.28 + 48i, 30.28 + 48j) um and VSS at (27.08 + 48i, 27.08 + 48j) um for
+i = 0 to 4 and j = 0 to 2, less the two points of the easternmost column in
+the third row, which lie in the keep-out. The static IR analysis feeds each
+rail only at those points, so its 3% covers the path from the bump to the
+cells. A different bump pitch or bump position at the top needs the
+analysis to be repeated with its own points. The SRAMs are counted at 3 mW
+each.
+
+Run S1 fed each rail at four columns only (x up to 174.28 um), which left
+the easternmost 60 um without a point, and put the VSS points 2.9 um off
+their M8 straps, so that each VSS point's current ran along the thin M9
+strap first. It read 3.0014% on VDD and 6.56% on VSS; those figures stand
+in the run record for that set of points.
 
 Timing budgets
 --------------

@@ -71,10 +71,14 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 1.5]
 
-# Static drop fed at the bumps, 48 um apart for each rail, on the M9 straps
+# Static drop fed at the bumps, 48 um apart for each rail in both
+# directions over the whole block, each on a crossing of its rail's M8 and
+# M9 straps, where the bump's via stack lands. The easternmost column has
+# no point at the third row, which lies in the keep-out above the straps'
+# ends.
 [power]
-sources.VDD = [["M9", 30.28, 30.0], ["M9", 30.28, 78.0], ["M9", 30.28, 126.0], ["M9", 78.28, 30.0], ["M9", 78.28, 78.0], ["M9", 78.28, 126.0], ["M9", 126.28, 30.0], ["M9", 126.28, 78.0], ["M9", 126.28, 126.0], ["M9", 174.28, 30.0], ["M9", 174.28, 78.0], ["M9", 174.28, 126.0]]
-sources.VSS = [["M9", 27.08, 30.0], ["M9", 27.08, 78.0], ["M9", 27.08, 126.0], ["M9", 75.08, 30.0], ["M9", 75.08, 78.0], ["M9", 75.08, 126.0], ["M9", 123.08, 30.0], ["M9", 123.08, 78.0], ["M9", 123.08, 126.0], ["M9", 171.08, 30.0], ["M9", 171.08, 78.0], ["M9", 171.08, 126.0]]
+sources.VDD = [["M9", 30.28, 30.28], ["M9", 30.28, 78.28], ["M9", 30.28, 126.28], ["M9", 78.28, 30.28], ["M9", 78.28, 78.28], ["M9", 78.28, 126.28], ["M9", 126.28, 30.28], ["M9", 126.28, 78.28], ["M9", 126.28, 126.28], ["M9", 174.28, 30.28], ["M9", 174.28, 78.28], ["M9", 174.28, 126.28], ["M9", 222.28, 30.28], ["M9", 222.28, 78.28]]
+sources.VSS = [["M9", 27.08, 27.08], ["M9", 27.08, 75.08], ["M9", 27.08, 123.08], ["M9", 75.08, 27.08], ["M9", 75.08, 75.08], ["M9", 75.08, 123.08], ["M9", 123.08, 27.08], ["M9", 123.08, 75.08], ["M9", 123.08, 123.08], ["M9", 171.08, 27.08], ["M9", 171.08, 75.08], ["M9", 171.08, 123.08], ["M9", 219.08, 27.08], ["M9", 219.08, 75.08]]
 
 # The project's own checks, each planted with a fault it must catch
 [[fault]]
