@@ -315,7 +315,15 @@ pitch assumed for the SoC, so the 3% covers the path from bump to cell.
 
 The core clock enters at the north middle and is one tree whose leaves
 include the SRAM clock pins, so banks and lane registers share one arrival.
-Its trunk gets double width and spacing. Clock gates sit at each gated lane
+Its trunk gets double spacing. The plan asked for double width as well,
+which the kit does not allow on the clock's layers: its rules refuse a width
+that is an even multiple of the minimum on M4 to M7 (M4.W.3 to M7.W.3), and
+M2 to M7 take rectangles only (LEF58_RECTONLY), which every joint of a
+widened wire with a default-width via breaks. Run R7, drawn at double width,
+ended its detailed route with 324 Rect Only markers on the 67 trunk nets,
+and run S1's DRC found M4.W.3, M5.W.3 and M6.W.3 on them. The trunk therefore
+keeps the default width; its lower resistance is left out, and its insertion
+delay is measured after routing instead. Clock gates sit at each gated lane
 stage and at the holding registers, with their test enable on ``scan_en``.
 
 Test

@@ -153,8 +153,12 @@ foreach bank $banks {
 # The holding registers of one bank can lie in two channels on either side
 # of a bank, and the tree builder then leaves nets of up to 146 um behind
 # their clock gates, with 110 ps of slew at SS. Loads of such a net are
-# grouped by position, and when a group lies far from the driver, every
-# group gets a buffer of its own at its centre, so the loads stay level.
+# grouped by position, no group wider than 20 um, and when a group lies far
+# from the driver or there is more than one, every group gets a buffer of
+# its own at its centre, so the loads stay level. Routed slew came out about
+# 15% over this placement estimate (run S1: 63.6 ps at TT on a 40 um net of
+# twelve registers that the estimate put under the old 55 ps bound at SS),
+# so nets over 45 ps at SS are treated.
 # Only gated branches are treated, because the balance below evens them out
 # at their gates, while the ungated tree has no such handle.
 proc load_groups {net} {
@@ -170,11 +174,13 @@ proc load_groups {net} {
   set groups {}
   set group {}
   set last ""
+  set first ""
   foreach load [lsort -integer -index 1 $loads] {
-    if {$last ne "" && [lindex $load 1] - $last > 20 * $dbu} {
+    if {$last ne "" && ([lindex $load 1] - $last > 20 * $dbu || [lindex $load 1] - $first > 20 * $dbu)} {
       lappend groups $group
       set group {}
     }
+    if {![llength $group]} { set first [lindex $load 1] }
     lappend group $load
     set last [lindex $load 1]
   }
@@ -187,7 +193,7 @@ proc load_groups {net} {
     if {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]) > 30 * $dbu} { set far 1 }
     lappend centres [list [lmap load $group {lindex $load 0}] $x $y]
   }
-  return [expr {$far ? $centres : {}}]
+  return [expr {$far || [llength $groups] > 1 ? $centres : {}}]
 }
 
 # insert_buffer numbers the buffer and its net with one counter, so the two
@@ -207,7 +213,7 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} continue
     set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max])}]
   }
-  if {$slew < 55.0} continue
+  if {$slew < 45.0} continue
   foreach group [load_groups $net] {
     lassign $group iterms x y
     insert_buffer -buffer_cell $clock_buffer -load_pins [lmap iterm $iterms { sta_pin $iterm }] \
@@ -277,11 +283,16 @@ foreach pair $bank_buffers {
 }
 
 # Trunk rule
-# The nets of the ungated trees above their leaves get double width and
-# spacing. Branches behind clock gates and the leaves keep the default rule,
-# because they run through the full pin channels, where the global router
-# dropped the rule from them anyway (GRT-0273).
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# The nets of the ungated trees above their leaves get double spacing.
+# Branches behind clock gates and the leaves keep the default rule, because
+# they run through the full pin channels, where the global router dropped
+# the rule from them anyway (GRT-0273).
+# The plan's double width is not drawn: the kit's rules refuse a width that
+# is an even multiple of the minimum on M4 to M7 (M4.W.3 and the like), and
+# its M2 to M7 take rectangles only (LEF58_RECTONLY), which every joint of a
+# widened wire with a default-width via breaks. Run R7 ended with 324 Rect
+# Only markers on the 67 trunk nets drawn at double width.
+create_ndr -name clock_trunk -width {*1} -spacing {*2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk 0
 foreach net [$block getNets] {
@@ -292,7 +303,7 @@ foreach net [$block getNets] {
   $net setNonDefaultRule $trunk_rule
   incr trunk
 }
-puts "CTS: $trunk trunk nets on double width and spacing"
+puts "CTS: $trunk trunk nets on double spacing"
 
 detailed_placement
 check_placement -verbose

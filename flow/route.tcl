@@ -89,9 +89,11 @@ if {$route_step eq "global"} {
 
   # Repair on global-route parasitics, rerouting what moved each time.
   # Repair skips nets that case analysis holds constant, so test_mode is
-  # freed for it, as in the clock tree stage.
+  # freed for it, as in the clock tree stage. Routed slew came out up to 10%
+  # over the global-route estimate on long nets (run S1: 0.33 to 0.35 ns on
+  # 73 pins against Liberty's 0.32 ns at SS), hence the margins.
   unset_case_analysis [get_ports test_mode]
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]
   global_route -start_incremental
   detailed_placement

@@ -182,6 +182,7 @@ while {[llength [$test_mode_net getITerms]] == 1} {
   set test_mode_net [[$load findITerm Y] getNet]
 }
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 set hops {}
 set gates {}
@@ -192,7 +193,16 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set scan_in [$block findBTerm scan_in\[$chain\]]
   set scan_out [$block findBTerm scan_out\[$chain\]]
 
-  set net [$scan_in getNet]
+  # Every switching input meets a buffer first, as the placement stage
+  # gave the functional inputs; the scan inputs had no load until now.
+  set port_net [$scan_in getNet]
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_in_buffer_$chain]
+  set net [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[lrange [pin_point $scan_in] 1 2]
+  $buffer setPlacementStatus PLACED
+  lappend gates $buffer
   set previous [pin_point $scan_in]
   foreach point $order {
     set inst [lindex $point 0]
@@ -263,7 +273,7 @@ foreach inst [$block getInsts] {
 }
 puts "Scan: $moved synchronizer stages moved, $removed tie cells removed"
 
-# Only the new gates move in legalization
+# Only the new gates and port buffers move in legalization
 set fixed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $gates $inst] < 0} {
