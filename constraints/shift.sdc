@@ -44,3 +44,28 @@ set_input_delay {*}$fabric_outside -max 2000 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 2000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+
+# Clock crossings
+# Shift keeps both clocks at 10 ns on separate ports, asynchronous to each
+# other as in functional mode. No chain crosses a domain: chains 0 to 14 hold
+# only core_clk flops and chain 15 only hclk flops. The paths that cross end
+# on D pins, which the scan multiplexers do not select while scan_en is high,
+# and the functional mode times them as crossings with their own bounds. Here
+# they keep a bound of one shift period and no hold check, as the crossing
+# rules ask.
+set sync_inputs [get_pins -filter "full_name !~ u_reset_sync.*" *.stage_first*/D]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to $sync_inputs
+set_false_path -hold -from [get_clocks hclk] -to $sync_inputs
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_inputs
+set_false_path -hold -from [get_clocks core_clk] -to $sync_inputs
+
+# The data copies of the START and status crossings, found as in the
+# functional SDC: every flop of a crossing but its request, acknowledge and
+# synchronizers. Their paths into the other domain end on D pins too.
+set copy_filter "ref_name =~ *DF* && full_name !~ *_sync.* && full_name !~ *.request* && full_name !~ *.acknowledge*"
+set start_copy [get_cells -filter $copy_filter u_start_cdc.*]
+set status_copy [get_cells -filter $copy_filter u_status_cdc.*]
+set_max_delay 10000 -ignore_clock_latency -from $start_copy -to [get_clocks core_clk]
+set_false_path -hold -from $start_copy -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from $status_copy -to [get_clocks hclk]
+set_false_path -hold -from $status_copy -to [get_clocks hclk]
