@@ -249,6 +249,24 @@ no reset changes while the other side may sample it. START carries the line
 geometry to the core, and the status copy refreshes continuously towards the
 fabric.
 
+Timing exceptions inside one clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional SDC takes the hold check off every path from the two data
+copies (``set_false_path -hold -from $start_copy`` and ``-from
+$status_copy``). Sign-off counts those as false paths inside one clock,
+because each copy also reaches flops of its own clock. Those paths are the
+scan chain and nothing else: an OpenSTA session on the layout of run S1,
+reading the functional SDC without those two lines and listing every
+hold path from the copies to registers of their own clock, found 21
+endpoints from the START copy on ``hclk`` and 89 from the status copy on
+``core_clk``, every one an SI pin of a scan flop. In the functional mode
+``scan_en`` is 0 by case analysis, so no SI pin is captured and these
+paths need no hold check. The shift SDC, which does select SI, keeps their
+hold checks and limits its own copy exceptions to the other clock. The next
+edit of the functional SDC limits its exceptions the same way (``-to`` the
+other clock).
+
 Floorplan
 ---------
 
