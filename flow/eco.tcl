@@ -57,6 +57,16 @@ set_parasitics
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells -quiet */$pattern] }
 # Shift paths get hold repair too, as in the earlier stages
 unset_case_analysis [get_ports scan_en]
+# The functional SDC takes the hold check off every path from the
+# crossings' data copies, and with it off their scan paths into the next
+# flop of their own clock, which the shift mode times. Here those checks
+# come back: the exception is limited to the other clock.
+set copy_filter "ref_name =~ *DF* && full_name !~ *_sync.* && full_name !~ *.request* && full_name !~ *.acknowledge*"
+foreach {crossing other} {u_start_cdc core_clk u_status_cdc hclk} {
+  set copies [get_cells -filter $copy_filter $crossing.*]
+  unset_path_exceptions -hold -from $copies
+  set_false_path -hold -from $copies -to [get_clocks $other]
+}
 set block [ord::get_db_block]
 step start
 
@@ -78,9 +88,13 @@ if {$eco_step eq "extract"} {
   }
   set setup [worst max SS]
   set hold [expr {min([worst min SS], [worst min FF])}]
-  puts [format "ECO: routed setup %.1f ps at SS, hold %.1f ps" $setup $hold]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  report_check_types -max_slew -max_capacitance -violators > $out/electrical_before.rpt
+  puts [format "ECO: routed setup %.1f ps at SS, hold %.1f ps, %d slew and %d capacitance violations" \
+    $setup $hold $slews $caps]
   set file [open $out/verdict.txt w]
-  puts $file [expr {$setup >= $setup_margin && $hold >= $hold_margin ? "clean" : "repair"}]
+  puts $file [expr {$setup >= $setup_margin && $hold >= $hold_margin && !$slews && !$caps ? "clean" : "repair"}]
   close $file
   step "extraction"
   exit
@@ -99,6 +113,11 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
 global_route -start_incremental
+# Slew and capacitance first, on the routed parasitics; test_mode is freed
+# for it as in the earlier stages
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
 set delay_cells [get_lib_cells */HB4xp67*]
 unset_dont_use $delay_cells
@@ -129,7 +148,26 @@ puts "ECO: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : ""}]
-detailed_route -output_drc $out/eco_drc.rpt -verbose 1 {*}[expr {$end_iter ne "" ? [list -droute_end_iter $end_iter] : {}}]
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that kept its wires, next to the new cells. The named nets lose their
+# wires too and the router runs again; it writes nothing to the database
+# when it stops, so each attempt starts from the same layout.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -variable messages [list detailed_route -output_drc $out/eco_drc.rpt -verbose 1 \
+    {*}[expr {$end_iter ne "" ? [list -droute_end_iter $end_iter] : {}}]]} result]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
+  if {![llength $pins] || $attempt >= 6} { error "ECO: detailed route failed: $result" }
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "ECO: no instance for pin $pin" }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "ECO: attempt $attempt stopped at $pin, net [$net getName] loses its wires"
+  }
+}
 step "route"
 
 save_stage eco
