@@ -75,6 +75,9 @@ flow run in ``runs/`` that covers the finding.
        involve clock trunk nets (one of them beside the crossbar net
        ``bank_read_data[36]``), two lie between a logic net and VSS, and
        one is a short between two logic nets.
+       Run R8, with the trunk at the default width: global route with no
+       overflow and a detailed route that converged to 0 violations after
+       pass 7.
    * - 7
      - A rule that sized the lane count to 50,000 cells could pick 7 lanes,
        giving 8 pixels per 83.6 cycles. Pixel numbering skipped pixels at 6
@@ -131,8 +134,11 @@ flow run in ``runs/`` that covers the finding.
      - moderate
      - Each rail is fed at points on the M9 straps at an assumed bump
        pitch, stated in the integration notes.
-     - Sign-off IR run with the feed points of the integration notes (not
-       run yet).
+     - Sign-off IR runs with the feed points of the integration notes.
+       Run S1, whose points left the east 60 um bare and lay 2.9 um off
+       the VSS M8 straps: VDD 3.0014%, VSS 6.56%. Run I1 on the same
+       layout, points every 48 um over the whole block on each rail's
+       M8/M9 crossings: VDD 1.91%, VSS 2.14% (estimates: 3 mW an SRAM).
    * - 14
      - The kit's SRAM model ORs each write into the old word, so every
        sample past the 256th of a channel was wrong in simulation.

@@ -19,3 +19,4 @@ t1,2026-12-21,3c726e5,layout checks before detailed route,+5.2 ps (global route)
 r7,2026-12-21,62daa94,detailed route (stopped after pass 9),+4.4 ps (global route),0.0 ps,+4.2 ps,0,332 router violations (324 Rect Only),19472 um2
 s1,2026-12-21,1dc04d3,whole sign-off on a route stopped after pass 0,-12.8 ps,-12.8 ps,-23.5 ps (func FF); -179 ps (shift SS),0,23691 router violations; 22 DRC rules; 948 LVS shorts,19472 um2
 i1,2026-12-21,S1 layout (1dc04d3) with feed points on the straps' crossings,"static IR only: VDD 1.91%, VSS 2.14% (estimates)",not run,not run,not run,not run,not run,19472 um2
+r8,2026-12-22,5c1763a,detailed route converged (0 violations after pass 7),+4.4 ps (route stage extraction),0.0 ps,-3.7 ps,0,0 router violations,19552 um2
