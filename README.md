@@ -9,101 +9,109 @@ interpolated sample. Eight lanes each carry one pixel through all 64
 channels, reading eight 256x128 SRAMs through a 128-bit crossbar. The SoC
 holds four slices and adds their cross terms at the top.
 
-![Routed layout, run S1: the router stopped after its first pass](runs/s1_layout.png)
+![Routed layout, run S2a: detailed route converged, DRC and LVS clean](runs/s2a_layout.png)
 
-The design is **not signed off**. The first whole `signoff` run (S1) has
-been made on a routed GDS, in the `func` and `shift` modes at SS, TT and
-FF, and ended SIGNOFF FAIL with 20 checks passing. Every miss of the
-design stands in `signoff/pending`; the one other, a fault entry that
-expected the wrong verdict text, is mended in the configuration, and
-`--only faults` on the same layout then passed 4 of 4. That
-layout comes from a router stopped after its first pass
-(`make final ROUTE_END_ITER=0 ECO_REPAIR=0`), so its routing, DRC and LVS
-misses are the router's unfinished work, not a converged route. The one
-full router run (R7) converged to 332 violations, almost all on the
-clock trunk's double-width rule, which is the next fix.
+The design is **not signed off**. The latest whole `signoff` run (S2a)
+judged a converged route (run R8: 0 router violations after pass 7) in the
+`func` and `shift` modes at SS, TT and FF, and ended SIGNOFF FAIL with 21
+checks passing. Routing, DRC, LVS, the port buffers and the static drop
+now pass; those checks failed in S2a only on pending rows that they had
+outgrown, and the rows are gone. What stays open is timing (setup -10.2
+ps at SS, hold -3.7 ps at FF and -34.8 ps in `shift`), 52 slew misses,
+clock-pin slew at TT, the `scan_in` budget in `func`, and the run record.
+S2a was built with the timing ECO off; the ECO run E1 on the same route
+repaired hold and slew but its detailed route ended at 752 violations,
+so it is not the layout judged here.
 
 ## Targets and results
 
-Figures of S1 come from the layout of commit 1dc04d3 (flow) built with
-`make final THREADS=8 ROUTE_END_ITER=0 ECO_REPAIR=0`, judged by
-`signoff run signoff/dmas_slice.toml --record`. Timing through the SRAMs
-rests on the kit's typical-only SRAM view, and power and IR on its stated
-3 mW per SRAM: those figures are estimates.
+Figures of S2a come from the layout of run R8 (flow of commit 5c1763a)
+taken to GDS with `make views ECO_REPAIR=0`, judged by
+`signoff run signoff/dmas_slice.toml` at commit 3465683 (record in
+`runs/s2a_signoff.rst`). Timing through the SRAMs rests on the kit's
+typical-only SRAM view, and power and IR on its stated 3 mW per SRAM:
+those figures are estimates.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Throughput, 2,048-pixel line | at most 74 cycles per 8 pixels | 73.24 | S1 `bench` | 1dc04d3 |
-| Pixel latency, write slots excluded | at most 28 cycles | 17 | S1 `bench` | 1dc04d3 |
-| Function: bench, gatesim, equiv, rtl, structure, crossings | pass | all pass (gatesim 24 of 24 runs on the synthesised and final netlists) | S1 | 1dc04d3 |
-| Mutants | 85% and 70% | 29 of 30, 19 of 20 | S1 `mutants` | 1dc04d3 |
-| Coverage | 90% lines and branches | 99.6% and 99.5% | S1 `coverage` | 1dc04d3 |
-| Standard cells | about 50,000 planned, at most 1.5 times | 54,003 synthesised; 56,255 placed with the tree, repair and port buffers | S1 `size`, own SLVT count | 1dc04d3 |
-| Setup at SS, 941 ps | WNS >= 0 | -12.8 ps, one endpoint | S1 `slack` | 1dc04d3 |
-| Hold, `func` | >= 0 at SS, TT, FF | -9.0, -14.8, -23.5 ps (2, 3, 45 endpoints) | S1 `slack` | 1dc04d3 |
-| Hold, `shift` | >= 0 at SS, TT, FF | -179, -140, -117 ps (53 to 96 endpoints) | S1 `slack` | 1dc04d3 |
-| Clock-pin slew at TT | at most 60 ps | 63.6 ps, 19 of 8,358 pins | S1 `clocks` | 1dc04d3 |
-| Slew, capacitance | Liberty's | 76 pins over at SS, worst 0.477 ns | S1 `electrical` | 1dc04d3 |
-| Static IR drop | at most 3% per rail | VDD 3.00%, VSS 6.56% (estimate) | S1 `ir` | 1dc04d3 |
-| Power, workload at TT | recorded | 77.95 mW (estimate: SRAMs at their stated 3 mW) | S1 `power` | 1dc04d3 |
-| Router violations | none | 23,691 after pass 0 (S1); 332 after pass 9 (R7) | S1, R7 | 1dc04d3, 62daa94 |
-| DRC (kit deck, 77 of 384 windows) | no marker | 1,136 markers in 22 rules; the grid rules of T1 clean | S1 `drc` | 1dc04d3 |
-| LVS | clean | 948 shorts | S1 `lvs` | 1dc04d3 |
+| Throughput, 2,048-pixel line | at most 74 cycles per 8 pixels | 73.24 | S2a `bench` | 5c1763a |
+| Pixel latency, write slots excluded | at most 28 cycles | 17 | S2a `bench` | 5c1763a |
+| Function: bench, gatesim, equiv, rtl, structure, crossings | pass | all pass (gatesim 24 of 24 runs on the synthesised and final netlists) | S2a | 5c1763a |
+| Mutants | 85% and 70% | 29 of 30, 19 of 20 | S2a `mutants` | 5c1763a |
+| Coverage | 90% lines and branches | 99.6% and 99.5% | S2a `coverage` | 5c1763a |
+| Standard cells | about 50,000 planned, at most 1.5 times | 54,003 synthesised; 50,015 in the final netlist, buffers and ties aside | S2a `size` | 5c1763a |
+| Setup at SS, 941 ps | WNS >= 0 | -10.2 ps, 7 endpoints on the delay stream's port budget (TT +132.1, FF +189.1) | S2a `slack` | 5c1763a |
+| Hold, `func` | >= 0 at SS, TT, FF | +11.7, +3.6, -3.7 ps (8 endpoints at FF) | S2a `slack` | 5c1763a |
+| Hold, `shift` | >= 0 at SS, TT, FF | -34.8, -33.8, -33.7 ps (27 to 35 endpoints, data copies into SI) | S2a `slack` | 5c1763a |
+| Clock-pin slew at TT | at most 60 ps | 87.9 ps, 20 of 8,358 pins | S2a `clocks` | 5c1763a |
+| Slew, capacitance | Liberty's | 52 pins over at SS, worst 0.454 ns; capacitance clean | S2a `electrical` | 5c1763a |
+| Port buffers | at every switching port | pass (a buffer at each `scan_in`) | S2a `electrical` | 5c1763a |
+| Static IR drop | at most 3% per rail | VDD 1.93%, VSS 2.15% (estimate) | S2a `ir` | 5c1763a |
+| Power, workload at TT | recorded | 78.08 mW (estimate: SRAMs at their stated 3 mW) | S2a `power` | 5c1763a |
+| Router violations | none | 0 after pass 7 | R8 | 5c1763a |
+| DRC (kit deck, 77 of 384 windows) | no marker | pass | S2a `drc` | 5c1763a |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | S2a `lvs` | 5c1763a |
 | Start utilization, aspect | 52%, 3:2 | 52.0%, 1.496 (233.4 x 156.1 um) | R5 | e876e20 |
 | Keep-out, northeast | height/5, on grid | 31.86 um (118 rows), empty, cut out of the abstract | own `check-floorplan` on S1, `flow/views.tcl` | 1dc04d3 |
-| Global route overflow after the tree | none | 0 on every layer | R7 | 62daa94 |
+| Global route overflow after the tree | none | 0 on every layer | R8 | 5c1763a |
 | SLVT share | at most 25% | 0.00% (own check on S1's DEF) | own checks on S1 | 1dc04d3 |
 | Own checks: scan shift, four-state, floorplan | pass | all pass on S1's final netlist | own checks on S1 | 1dc04d3 |
-| Own checks caught when planted (`[[fault]]`) | 4 of 4 | 4 of 4 | `signoff --only faults` on S1's layout | 99edd09 |
+| Own checks caught when planted (`[[fault]]`) | 4 of 4 | 4 of 4 | S2a `faults` | 5c1763a |
 
 The run records in `runs/` give the tool lines behind each figure
-(`runs/runs.csv` is the table, `runs/s1_signoff.rst` the whole run).
+(`runs/runs.csv` is the table; `runs/s2a_signoff.rst`, `runs/r8_detailed_route.rst`,
+`runs/i1_feed_points.rst` and `runs/s1_signoff.rst` the recent runs).
 
 ## Status
 
 Closed:
 - the specification (`doc/interface.rst`), the plan with its floorplan,
-  clocking, levels and RTL freeze (`doc/plan.rst`), the review table
-  (`doc/design_review.rst`) and the integration notes
+  clocking, levels, timing exceptions and RTL freeze (`doc/plan.rst`), the
+  review table (`doc/design_review.rst`) and the integration notes
   (`doc/integration.rst`);
 - the full-size RTL of every unit, the reference model and the bench; the
-  function checks of S1 pass, with coverage in CI;
+  function checks pass, with coverage in CI;
 - RTL freeze, declared at e876e20 in `doc/plan.rst`: later RTL changes need
   a reason from a report, a review finding or a failing test, written in
   the commit;
 - the flow from synthesis to GDS and the hand-off views, by `make`: scan
-  stitched by location into 16 chains, one `core_clk` tree with the eight
-  SRAM clock pins among its leaves and a small `hclk` tree, global route
-  without overflow, detailed route (not yet converged, below), fill, GDS,
-  and abstract LEF (keep-out
-  left free), SS and FF Liberty (one session a corner, from an SDC without
-  the driving cell), netlist, SPEF and SDC;
-- the first whole sign-off run in both modes at SS, TT and FF (S1), with
-  its misses in `signoff/pending` and its figures in `runs/signoff.csv`;
-- the project's own checks on S1's layout: scan shift through all 16
-  chains, four-state reset (RTL and final netlist), SLVT share, floorplan
-  rules; each was seen to fail once on a damaged input, and the sign-off
-  run plants those faults again (`[[fault]]` in `signoff/dmas_slice.toml`).
+  stitched by location into 16 chains with a buffer at each port, one
+  `core_clk` tree with the eight SRAM clock pins among its leaves and a
+  small `hclk` tree, the trunk on double spacing, global route without
+  overflow, a detailed route that converges (R8), fill, GDS, and abstract
+  LEF (keep-out left free), SS and FF Liberty (one session a corner, from
+  an SDC without the driving cell), netlist, SPEF and SDC;
+- routing, DRC, LVS, port buffers and the static drop in the whole
+  sign-off run S2a; the static drop fed at points every 48 um over the
+  whole block on each rail's strap crossings (`doc/integration.rst`);
+- the project's own checks: scan shift through all 16 chains, four-state
+  reset (RTL and final netlist), SLVT share, floorplan rules; each was seen
+  to fail once on a damaged input, and the sign-off run plants those
+  faults again (`[[fault]]` in `signoff/dmas_slice.toml`, 4 of 4 in S2a).
+  The own checks ran on S1's layout; on R8's they ran only as the planted
+  faults of S2a.
 
-Open (each with its figure in `signoff/pending`):
-- detailed routing to zero violations: R7 left 332, of which 324 are
-  `Rect Only` on the 67 trunk nets, where the double-width rule meets
-  vias on M4 and M5, and S1's DRC finds the double width itself illegal
-  on M4 to M6 (an even multiple of the minimum); the trunk rule needs a
-  width the kit allows. S1 judged a route stopped after pass 0, hence
-  its DRC and LVS misses;
-- the ECO on the routed block: its detailed route stopped with DRT-1231 on
-  an untouched pin (S1 was built with `ECO_REPAIR=0`); setup -12.8 ps
-  and hold -23.5 ps at FF stay unrepaired, and `make signoff` with the
-  defaults can stop at that stage;
-- hold in `shift` (-179 ps at SS) on cross-domain paths into the
-  synchronizers' first stages, and the `func` budget of the `scan_in`
-  ports, which no `[[timing.port]]` names;
-- a buffer on the `scan_in[15]` port, and 76 pins over Liberty's slew at
-  SS behind a few placement buffers;
-- clock-pin slew of 63.6 ps at TT on 19 holding-register pins;
-- the static drop on VSS, 6.56% against 3% at the south edge beside bank
-  7 (VDD 3.00%).
+Open (each with its figure in `signoff/pending`, except the last three):
+- the timing ECO on the routed block (E1): it repaired 128 hold and 23
+  slew nets, but its detailed route stopped once with DRT-1231 on
+  `u_ctrl.status[82]/SE`, took that net's wires off, routed again and
+  ended at 752 violations (521 M1 and 223 M2 spacing, most between the
+  supply rails and trunk nets of the double-spacing rule), after 2 h 1 min.
+  So hold, shift hold and slew stay as S2a measured them, and `make
+  signoff` with the defaults builds E1's layout;
+- setup -10.2 ps at SS on the delay stream's input budget, which the ECO's
+  own timing read at +4.4 ps;
+- clock-pin slew of 87.9 ps at TT on 20 pins of holding-register leaf
+  nets whose loads lie 45 um from their buffer, which the tree stage's
+  estimate missed;
+- the `func` budget of the `scan_in` ports: `constraints/func.sdc` gives
+  them a zero delay, and a change there reruns the flow from the
+  floorplan, so it waits for the next full layout together with the
+  `-to` limit on the data copies' exceptions (`doc/plan.rst`);
+- the trunk's double width, which the kit's rules refuse on M4 to M7
+  (`doc/plan.rst`); the trunk has double spacing only;
+- the run record: `runs/signoff.csv` holds S1's figures, since S2a ran
+  without `--record`.
 
 ## Tools
 
@@ -133,9 +141,9 @@ through global placement with `make check-floorplan`, and
 
 `ROUTE_END_ITER=N` stops the detailed router after pass N, and
 `ECO_REPAIR=0` passes the routed database on without the timing ECO. S1
-was built with both (`make final ROUTE_END_ITER=0 ECO_REPAIR=0`), since the
-converged route and the ECO are still open; a full route takes about three
-hours on 14 threads.
+was built with both (`make final ROUTE_END_ITER=0 ECO_REPAIR=0`) and S2a
+with `ECO_REPAIR=0`. The detailed route takes about 1 h 35 min on 14
+threads (R8), the ECO up to 2 h (E1).
 
 Set `THREADS` (default 8) to pin the thread count; runs repeat exactly at a
 fixed count. Detailed routing and the ECO's routing run alone and use
