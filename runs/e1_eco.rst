@@ -39,8 +39,24 @@ of the double-spacing rule (14 with ``VSS`` and
 ``clknet_4_2_0_core_clk_regs``, 9 with ``clknet_4_9_0_core_clk_regs`` and
 so on). R8's full route of the same nets under the same rule ended clean,
 so the incremental route treats them differently; the cause is not found
-yet. The layout was not judged by a whole sign-off run; E1's timing
-figures are in the note below when measured.
+yet.
+
+Timing of E1's layout by ``signoff run signoff/dmas_slice.toml --only
+parasitics,slack,electrical,clocks --out build/signoff/e1_timing``: the
+parasitics, slack and electrical checks finished (471 s); the clocks
+check was stopped by hand before it ended, to free the layout folder for
+run S2, so E1 has no clock figure.
+
+- hold: no miss in ``func`` or ``shift`` at any corner (S2a: -3.7 ps at
+  FF in ``func``, -34.8 ps at SS in ``shift``); the pending rows for hold
+  failed there only as rows with nothing under them.
+- setup/func/SS: -6.0 ps, 6 endpoints, worst ``dly_data[124]`` to
+  ``u_delay_front.lanes[7].field[12]`` (S2a: -10.2 ps, 7).
+- slew: 9 pins at SS, 1 at TT, worst ``u_crossbar.lane_word[350]/D``
+  0.454 ns, which the ECO's repair_design left as it was (S2a: 52 at SS).
+
+So the ECO's repair holds at sign-off; its incremental route is what
+keeps E1 from being the judged layout.
 
 Each DRT-1231 costs a full new attempt, since the router writes nothing
 when it stops: here 25 min lost before attempt 2.

@@ -97,8 +97,10 @@ Open (each with its figure in `signoff/pending`, except the last three):
   `u_ctrl.status[82]/SE`, took that net's wires off, routed again and
   ended at 752 violations (521 M1 and 223 M2 spacing, most between the
   supply rails and trunk nets of the double-spacing rule), after 2 h 1 min.
-  So hold, shift hold and slew stay as S2a measured them, and `make
-  signoff` with the defaults builds E1's layout;
+  Its timing passes hold in both modes at every corner and leaves 9 slew
+  pins and -6.0 ps of setup (`signoff --only slack,electrical` on E1's
+  layout), but the judged layout stays S2a's, and `make signoff` with the
+  defaults builds E1's;
 - setup -10.2 ps at SS on the delay stream's input budget, which the ECO's
   own timing read at +4.4 ps;
 - clock-pin slew of 87.9 ps at TT on 20 pins of holding-register leaf
