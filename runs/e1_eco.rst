@@ -39,7 +39,12 @@ of the double-spacing rule (14 with ``VSS`` and
 ``clknet_4_2_0_core_clk_regs``, 9 with ``clknet_4_9_0_core_clk_regs`` and
 so on). R8's full route of the same nets under the same rule ended clean,
 so the incremental route treats them differently; the cause is not found
-yet.
+yet. One lead, read from E1's database: 16 of the 67 nets that carry the
+trunk rule are the last level of the ``hclk`` tree
+(``clknet_4_*_0_hclk_regs``) and drive 151 flops directly, since the rule
+skips only nets named ``clknet_leaf_*``; markers such as
+``u_regs.status[36]`` against ``clknet_4_0_0_hclk_regs`` on M1 sit at
+those flops' clock pins. The rule belongs on nets that drive no register.
 
 Timing of E1's layout by ``signoff run signoff/dmas_slice.toml --only
 parasitics,slack,electrical,clocks --out build/signoff/e1_timing``: the
