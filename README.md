@@ -52,10 +52,10 @@ those figures are estimates.
 | DRC (kit deck, 77 of 384 windows) | no marker | pass | S2a `drc` | 5c1763a |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | S2a `lvs` | 5c1763a |
 | Start utilization, aspect | 52%, 3:2 | 52.0%, 1.496 (233.4 x 156.1 um) | R5 | e876e20 |
-| Keep-out, northeast | height/5, on grid | 31.86 um (118 rows), empty, cut out of the abstract | own `check-floorplan` on S1, `flow/views.tcl` | 1dc04d3 |
+| Keep-out, northeast | height/5, on grid | 31.86 um (118 rows), empty, cut out of the abstract | own `check-floorplan` on S2a's layout, `flow/views.tcl` | 5c1763a |
 | Global route overflow after the tree | none | 0 on every layer | R8 | 5c1763a |
-| SLVT share | at most 25% | 0.00% (own check on S1's DEF) | own checks on S1 | 1dc04d3 |
-| Own checks: scan shift, four-state, floorplan | pass | all pass on S1's final netlist | own checks on S1 | 1dc04d3 |
+| SLVT share | at most 25% | 0.00% (own check on S2a's DEF) | `make own-checks` on S2a's layout | 5c1763a |
+| Own checks: scan shift, four-state, floorplan | pass | all pass on S2a's final netlist (16 chains, 8,358 flops) | `make own-checks` on S2a's layout | 5c1763a |
 | Own checks caught when planted (`[[fault]]`) | 4 of 4 | 4 of 4 | S2a `faults` | 5c1763a |
 
 The run records in `runs/` give the tool lines behind each figure
@@ -88,8 +88,7 @@ Closed:
   reset (RTL and final netlist), SLVT share, floorplan rules; each was seen
   to fail once on a damaged input, and the sign-off run plants those
   faults again (`[[fault]]` in `signoff/dmas_slice.toml`, 4 of 4 in S2a).
-  The own checks ran on S1's layout; on R8's they ran only as the planted
-  faults of S2a.
+  `make own-checks` passed on S2a's layout.
 
 Open (each with its figure in `signoff/pending`, except the last three):
 - the timing ECO on the routed block (E1): it repaired 128 hold and 23
