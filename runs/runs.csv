@@ -22,3 +22,4 @@ i1,2026-12-21,S1 layout (1dc04d3) with feed points on the straps' crossings,"sta
 r8,2026-12-22,5c1763a,detailed route converged (0 violations after pass 7),+4.4 ps (route stage extraction),0.0 ps,-3.7 ps,0,0 router violations,19552 um2
 s2a,2026-12-22,5c1763a (R8 layout; ECO off),"whole sign-off on a converged route: FAIL, 21 pass",-10.2 ps,-39.2 ps,-3.7 ps (func FF); -34.8 ps (shift SS),0,0 router violations; DRC and LVS clean,19552 um2
 e1,2026-12-22,cd9b452 (ECO on R8),"ECO repair and incremental route: 752 router violations after pass 64",-6.0 ps (signoff --only slack),-18.4 ps,"no hold miss (signoff --only slack)",0,752 router violations,not measured
+s2,2026-12-22,2240212 (S2a layout),"whole sign-off with --record: OPEN, 25 pass",-10.2 ps,-39.2 ps,-3.7 ps (func FF); -34.8 ps (shift SS),0,0 router violations; DRC and LVS clean,19552 um2

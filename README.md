@@ -11,26 +11,28 @@ holds four slices and adds their cross terms at the top.
 
 ![Routed layout, run S2a: detailed route converged, DRC and LVS clean](runs/s2a_layout.png)
 
-The design is **not signed off**. The latest whole `signoff` run (S2a)
-judged a converged route (run R8: 0 router violations after pass 7) in the
-`func` and `shift` modes at SS, TT and FF, and ended SIGNOFF FAIL with 21
-checks passing. Routing, DRC, LVS, the port buffers and the static drop
-now pass; those checks failed in S2a only on pending rows that they had
-outgrown, and the rows are gone. What stays open is timing (setup -10.2
-ps at SS, hold -3.7 ps at FF and -34.8 ps in `shift`), 52 slew misses,
-clock-pin slew at TT, the `scan_in` budget in `func`, and the run record.
-S2a was built with the timing ECO off; the ECO run E1 on the same route
-repaired hold and slew but its detailed route ended at 752 violations,
-so it is not the layout judged here.
+The design is **not signed off**. The latest whole `signoff` run (S2,
+with `--record`) judged a converged route (run R8: 0 router violations
+after pass 7) in the `func` and `shift` modes at SS, TT and FF, and ended
+**SIGNOFF OPEN** with 25 checks passing: everything that fails stands in
+`signoff/pending`. Routing, DRC, LVS, the port buffers and the static drop
+now pass. What stays open is timing (setup -10.2 ps at SS, hold -3.7 ps at
+FF and -34.8 ps in `shift`), 52 slew misses, clock-pin slew at TT and the
+`scan_in` budget in `func`. The layout was built with the timing ECO off;
+the ECO run E1 on the same route repaired hold and most slew misses, but
+its incremental route ended at 752 violations, so it is not the layout
+judged here.
 
 ## Targets and results
 
-Figures of S2a come from the layout of run R8 (flow of commit 5c1763a)
-taken to GDS with `make views ECO_REPAIR=0`, judged by
-`signoff run signoff/dmas_slice.toml` at commit 3465683 (record in
-`runs/s2a_signoff.rst`). Timing through the SRAMs rests on the kit's
-typical-only SRAM view, and power and IR on its stated 3 mW per SRAM:
-those figures are estimates.
+Figures come from the layout of run R8 (flow of commit 5c1763a) taken to
+GDS with `make views ECO_REPAIR=0`, judged whole twice with the same
+figures: S2a in a separate checkout of 3465683 (SIGNOFF FAIL, 21 passing,
+on pending rows it had outgrown, which were then removed) and S2 in this
+repository at 2240212 with `--record` (SIGNOFF OPEN, 25 passing;
+`runs/s2_signoff.rst`, `runs/signoff.csv`). Timing through the SRAMs rests
+on the kit's typical-only SRAM view, and power and IR on its stated 3 mW
+per SRAM: those figures are estimates.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -59,7 +61,7 @@ those figures are estimates.
 | Own checks caught when planted (`[[fault]]`) | 4 of 4 | 4 of 4 | S2a `faults` | 5c1763a |
 
 The run records in `runs/` give the tool lines behind each figure
-(`runs/runs.csv` is the table; `runs/s2a_signoff.rst`, `runs/r8_detailed_route.rst`,
+(`runs/runs.csv` is the table; `runs/s2_signoff.rst`, `runs/s2a_signoff.rst`, `runs/e1_eco.rst`, `runs/r8_detailed_route.rst`,
 `runs/i1_feed_points.rst` and `runs/s1_signoff.rst` the recent runs).
 
 ## Status
@@ -82,7 +84,7 @@ Closed:
   LEF (keep-out left free), SS and FF Liberty (one session a corner, from
   an SDC without the driving cell), netlist, SPEF and SDC;
 - routing, DRC, LVS, port buffers and the static drop in the whole
-  sign-off run S2a; the static drop fed at points every 48 um over the
+  sign-off runs S2a and S2; the static drop fed at points every 48 um over the
   whole block on each rail's strap crossings (`doc/integration.rst`);
 - the project's own checks: scan shift through all 16 chains, four-state
   reset (RTL and final netlist), SLVT share, floorplan rules; each was seen
@@ -90,7 +92,7 @@ Closed:
   faults again (`[[fault]]` in `signoff/dmas_slice.toml`, 4 of 4 in S2a).
   `make own-checks` passed on S2a's layout.
 
-Open (each with its figure in `signoff/pending`, except the last three):
+Open (each with its figure in `signoff/pending`, except the first and the last two):
 - the timing ECO on the routed block (E1): it repaired 128 hold and 23
   slew nets, but its detailed route stopped once with DRT-1231 on
   `u_ctrl.status[82]/SE`, took that net's wires off, routed again and
@@ -111,8 +113,6 @@ Open (each with its figure in `signoff/pending`, except the last three):
   `-to` limit on the data copies' exceptions (`doc/plan.rst`);
 - the trunk's double width, which the kit's rules refuse on M4 to M7
   (`doc/plan.rst`); the trunk has double spacing only;
-- the run record: `runs/signoff.csv` holds S1's figures, since S2a ran
-  without `--record`.
 
 ## Tools
 
