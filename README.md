@@ -92,7 +92,7 @@ Closed:
   faults again (`[[fault]]` in `signoff/dmas_slice.toml`, 4 of 4 in S2a).
   `make own-checks` passed on S2a's layout.
 
-Open (each with its figure in `signoff/pending`, except the first and the last two):
+Open (each with its figure in `signoff/pending`, except the first and the last):
 - the timing ECO on the routed block (E1): it repaired 128 hold and 23
   slew nets, but its detailed route stopped once with DRT-1231 on
   `u_ctrl.status[82]/SE`, took that net's wires off, routed again and
@@ -102,6 +102,9 @@ Open (each with its figure in `signoff/pending`, except the first and the last t
   pins and -6.0 ps of setup (`signoff --only slack,electrical` on E1's
   layout), but the judged layout stays S2a's, and `make signoff` with the
   defaults builds E1's;
+- hold -3.7 ps at FF in `func` and -34.8 ps at SS in `shift`, and 52
+  slew pins at SS, in the judged layout, which the ECO's repair removes
+  but whose route it spoils (E1);
 - setup -10.2 ps at SS on the delay stream's input budget, which the ECO's
   own timing read at +4.4 ps;
 - clock-pin slew of 87.9 ps at TT on 20 pins of holding-register leaf
@@ -112,7 +115,7 @@ Open (each with its figure in `signoff/pending`, except the first and the last t
   floorplan, so it waits for the next full layout together with the
   `-to` limit on the data copies' exceptions (`doc/plan.rst`);
 - the trunk's double width, which the kit's rules refuse on M4 to M7
-  (`doc/plan.rst`); the trunk has double spacing only;
+  (`doc/plan.rst`); the trunk has double spacing only.
 
 ## Tools
 
