@@ -62,15 +62,21 @@ set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$fabric_outside -max 1500 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
-# Scan ports carry nothing in functional mode. A zero delay keeps them
-# constrained without binding any path.
+# Scan ports carry nothing in functional mode: scan_en holds every flop on
+# its D input and test_mode holds scan_out low. They keep the budget of the
+# tightest core stream input, the delay stream's 471 ps, so that a tester
+# or top-level path on them is bounded like the data ports.
 # Chains 0 to 14 run on core_clk and chain 15 on hclk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_outside 0 $core_scan_in
-set_output_delay {*}$core_outside 0 $core_scan_out
-set_input_delay {*}$fabric_outside 0 [get_ports scan_in[15]]
-set_output_delay {*}$fabric_outside 0 [get_ports scan_out[15]]
+set_input_delay {*}$core_outside -max 471 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 471 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$fabric_outside -max 471 [get_ports scan_in[15]]
+set_input_delay {*}$fabric_outside -min 0 [get_ports scan_in[15]]
+set_output_delay {*}$fabric_outside -max 471 [get_ports scan_out[15]]
+set_output_delay {*}$fabric_outside -min 0 [get_ports scan_out[15]]
 
 # Core reset
 # core_rst_n is asynchronous to both clocks and reaches only the first stage
@@ -101,8 +107,10 @@ set_false_path -hold -from [get_clocks core_clk] -to $sync_inputs
 # after its request reaches the first stage, and request and copy load on
 # the same source edge. One destination period leaves a full period for any
 # skew between the request and the copy. The copy is held while it may be
-# sampled, so it needs no hold check.
-set_max_delay 941 -ignore_clock_latency -from $start_copy
-set_false_path -hold -from $start_copy
-set_max_delay 3333 -ignore_clock_latency -from $status_copy
-set_false_path -hold -from $status_copy
+# sampled, so it needs no hold check. Both exceptions end at the other
+# clock: the copy's scan path into the next flop of its own chain stays
+# timed for setup and hold like any path inside one clock.
+set_max_delay 941 -ignore_clock_latency -from $start_copy -to [get_clocks core_clk]
+set_false_path -hold -from $start_copy -to [get_clocks core_clk]
+set_max_delay 3333 -ignore_clock_latency -from $status_copy -to [get_clocks hclk]
+set_false_path -hold -from $status_copy -to [get_clocks hclk]

@@ -155,10 +155,11 @@ foreach bank $banks {
 # their clock gates, with 110 ps of slew at SS. Loads of such a net are
 # grouped by position, no group wider than 20 um, and when a group lies far
 # from the driver or there is more than one, every group gets a buffer of
-# its own at its centre, so the loads stay level. Routed slew came out about
-# 15% over this placement estimate (run S1: 63.6 ps at TT on a 40 um net of
-# twelve registers that the estimate put under the old 55 ps bound at SS),
-# so nets over 45 ps at SS are treated.
+# its own at its centre, so the loads stay level.
+# Every gated net is grouped so, whatever its estimated slew. Leaf nets
+# route on the low clock layers, and an estimate at M5's resistance read
+# under 45 ps a net that measured 87.9 ps at TT once routed (run S2: a
+# BUFx12 at x = 88 um with five of its six loads at x = 41 to 45 um).
 # Only gated branches are treated, because the balance below evens them out
 # at their gates, while the ungated tree has no such handle.
 proc load_groups {net} {
@@ -208,12 +209,6 @@ set split 0
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
   if {[clock_source $net] in {core_clk hclk none}} continue
-  set slew 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max])}]
-  }
-  if {$slew < 45.0} continue
   foreach group [load_groups $net] {
     lassign $group iterms x y
     insert_buffer -buffer_cell $clock_buffer -load_pins [lmap iterm $iterms { sta_pin $iterm }] \
@@ -283,27 +278,42 @@ foreach pair $bank_buffers {
 }
 
 # Trunk rule
-# The nets of the ungated trees above their leaves get double spacing.
-# Branches behind clock gates and the leaves keep the default rule, because
-# they run through the full pin channels, where the global router dropped
-# the rule from them anyway (GRT-0273).
+# Nets of the ungated trees that drive only clock buffers get double
+# spacing. A net that reaches a register, a clock gate or a bank keeps the
+# default rule: its wires end on cell pins between the supply rails, where
+# the wider spacing cannot be kept (run E1: 752 M1 and M2 spacing markers,
+# mostly on the 16 trunk-rule nets of the hclk tree's last level, which
+# reached 151 flop clock pins). Branches behind clock gates keep the default
+# rule too, because they run through the full pin channels, where the
+# global router dropped the rule from them anyway (GRT-0273).
 # The plan's double width is not drawn: the kit's rules refuse a width that
 # is an even multiple of the minimum on M4 to M7 (M4.W.3 and the like), and
 # its M2 to M7 take rectangles only (LEF58_RECTONLY), which every joint of a
 # widened wire with a default-width via breaks. Run R7 ended with 324 Rect
 # Only markers on the 67 trunk nets drawn at double width.
+proc drives_only_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
 create_ndr -name clock_trunk -width {*1} -spacing {*2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk 0
+set kept_default 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[string match clknet_leaf_* $name]} continue
   if {![regexp {^(clknet_|delaynet_|core_clk|hclk)} $name]} continue
   if {[clock_source $net] ni {core_clk hclk}} continue
+  if {![drives_only_buffers $net]} {
+    incr kept_default
+    continue
+  }
   $net setNonDefaultRule $trunk_rule
   incr trunk
 }
-puts "CTS: $trunk trunk nets on double spacing"
+puts "CTS: $trunk trunk nets on double spacing, $kept_default ungated nets with sinks on the default rule"
 
 detailed_placement
 check_placement -verbose
@@ -311,11 +321,12 @@ step "banks and trunk"
 
 # Port budgets from the tree
 # With the tree built the SDC measures the mean register arrival at each
-# corner and hangs every port delay on it.
+# corner and hangs every port delay on it. The parasitics come first,
+# because the SDC picks its reference register by the arrivals it sees.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
 repair_design
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -327,14 +338,14 @@ step "constraints after the tree"
 save_stage cts tree
 
 # Setup at SS, hold at both corners
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
 step "setup repair"
 # Hold repair may use the kit's delay cells, which the dont-use list bars
 # with the other small cells. One gives the delay of three BUFx2 in 1.4
 # times the area, which keeps the SRAM pin channels clearer.
 set delay_cells [get_lib_cells */HB4xp67*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70
 set_dont_use $delay_cells
 step "hold repair"
 

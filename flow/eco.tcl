@@ -51,24 +51,26 @@ if {$eco_step eq "repair"} {
 }
 
 read_db $route_odb
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
 set_parasitics
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells -quiet */$pattern] }
-# Shift paths get hold repair too, as in the earlier stages
-unset_case_analysis [get_ports scan_en]
-# The functional SDC takes the hold check off every path from the
-# crossings' data copies, and with it off their scan paths into the next
-# flop of their own clock, which the shift mode times. Here those checks
-# come back: the exception is limited to the other clock.
-set copy_filter "ref_name =~ *DF* && full_name !~ *_sync.* && full_name !~ *.request* && full_name !~ *.acknowledge*"
-foreach {crossing other} {u_start_cdc core_clk u_status_cdc hclk} {
-  set copies [get_cells -filter $copy_filter $crossing.*]
-  unset_path_exceptions -hold -from $copies
-  set_false_path -hold -from $copies -to [get_clocks $other]
-}
 set block [ord::get_db_block]
 step start
+
+# Parasitics ahead of the SDC, because the SDC picks the register at the
+# mean clock arrival as its port reference from the arrivals it sees. Read
+# before the parasitics, it picked one 14.6 ps off the routed mean, and the
+# delay stream's worst path read +4.4 ps here and -10.2 ps at sign-off (run
+# S2a).
+if {$eco_step eq "extract"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/route.spef
+}
+foreach corner {SS FF} { read_spef -corner $corner $out/route.spef }
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+# Shift paths get hold repair too, as in the earlier stages
+unset_case_analysis [get_ports scan_en]
+step "parasitics and constraints"
 
 proc worst {kind corner} {
   set path [find_timing_paths -path_delay $kind -scenes $corner -sort_by_slack -group_path_count 1]
@@ -77,9 +79,6 @@ proc worst {kind corner} {
 }
 
 if {$eco_step eq "extract"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/route.spef
-  foreach corner {SS FF} { read_spef -corner $corner $out/route.spef }
   set report $out/timing_before.rpt
   close [open $report w]
   foreach corner {SS FF} {
@@ -101,7 +100,6 @@ if {$eco_step eq "extract"} {
 }
 
 # Repair on the extracted parasitics
-foreach corner {SS FF} { read_spef -corner $corner $out/route.spef }
 set kept {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -121,7 +119,7 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
 set delay_cells [get_lib_cells */HB4xp67*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70
 set_dont_use $delay_cells
 detailed_placement
 foreach inst $kept { $inst setPlacementStatus PLACED }

@@ -31,18 +31,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline at the starting utilization, 3:2, on the row and site grid
-set core_area [expr {($cell_area + $scan_growth + $sram_area) / $core_utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height - 1e-6))}]
-set height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $height / $site_width - 1e-6))}]
-set width [expr {$sites * $site_width}]
+# Outline fixed in the settings, on the row and site grid
+set width [expr {$die_width - 2 * $core_margin}]
+set height [expr {$die_height - 2 * $core_margin}]
+set rows [expr {round($height / $row_height)}]
+set sites [expr {round($width / $site_width)}]
+if {abs($rows * $row_height - $height) > 1e-6 || abs($sites * $site_width - $width) > 1e-6} {
+  error [format "core %.3f x %.3f um is off the row and site grid" $width $height]
+}
 puts [format "Floorplan: cells %.1f um2, scan growth %.1f um2, SRAMs %.1f um2" $cell_area $scan_growth $sram_area]
-puts [format "Floorplan: core %.3f x %.3f um (%d rows, %d sites), utilization %.1f%%" \
-  $width $height $rows $sites [expr {100.0 * ($cell_area + $scan_growth + $sram_area) / ($width * $height)}]]
+puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%d rows, %d sites), starting utilization %.1f%%" \
+  $die_width $die_height $width $height $rows $sites [expr {100.0 * ($cell_area + $scan_growth + $sram_area) / ($width * $height)}]]
 
-set die_width [expr {$width + 2 * $core_margin}]
-set die_height [expr {$height + 2 * $core_margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]] \
   -site $place_site

@@ -83,7 +83,11 @@ if {$route_step eq "global"} {
   global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
   step "global route"
 
+  # The SDC again, so that its reference register is the one at the mean
+  # arrival over the routed clock nets
   estimate_parasitics -global_routing
+  read_constraints constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
   report_corners $out/global_before_repair.rpt
   step "timing before repair"
 
@@ -101,10 +105,10 @@ if {$route_step eq "global"} {
   step "repair_design"
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
   set delay_cells [get_lib_cells */HB4xp67*]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 5 -max_utilization 70
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70
   set_dont_use $delay_cells
   global_route -start_incremental
   detailed_placement
@@ -150,6 +154,8 @@ step "checks"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/route.spef
 foreach corner {SS FF} { read_spef -corner $corner $out/route.spef }
+read_constraints constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
 report_corners $out/route_timing.rpt
 tee -file $out/area.rpt report_design_area
 step "extraction and timing"

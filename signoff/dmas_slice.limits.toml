@@ -80,3 +80,9 @@ max = 74.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 28.0
+
+# Outline at RTL freeze: the frozen netlist at 52% starting utilization,
+# a 235.602 x 158.220 um die
+[[goal]]
+figure = "die_area_um2"
+max = 37300.0
