@@ -29,7 +29,7 @@ step start
 # Repair skips a net under case analysis, so test_mode is freed for it.
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 set_case_analysis 0 [get_ports test_mode]
 step "scan net repair"
@@ -327,7 +327,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $max_wire_length
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

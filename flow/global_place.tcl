@@ -32,7 +32,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 step "global placement"
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 step "repair_design"
 
 detailed_placement

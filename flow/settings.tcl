@@ -81,6 +81,12 @@ set supply_only_layers {M8 M9}
 # Placement
 set place_density 0.62
 
+# Longest wire without a repeater, in um. The crossbar's select and output
+# nets cross the lane band from the bank row, and an OR4x1 driving a lane
+# register 48 um away reached 0.454 ns of slew at SS once routed (run S2a),
+# a net that the slew estimate of every repair let through.
+set max_wire_length 30
+
 # Global route
 set layer_adjustment 0.25
 

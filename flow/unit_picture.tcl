@@ -84,6 +84,45 @@ for {set i 0} {$i < [llength $queue]} {incr i} {
   }
 }
 
+# Colours
+# Sixteen highlight groups, drawn at fixed colours. Neighbouring lanes get
+# far-apart colours; purple is left out, since it draws as dark magenta.
+set colours {green yellow cyan magenta red dark_green dark_magenta blue orange purple lime teal pink brown indigo turquoise}
+set lane_groups {1 7 8 2 4 10 3 15}
+set groups [dict create "echo stage" 0 "delay front" 12 crossbar 11 "pixel output" 6 "register file" 14 control 13]
+set lanes [lsort -integer [lmap {top unit} $units {expr {[string match "lane *" $unit] ? [lindex $unit 1] : [continue]}}]]
+if {[llength $lanes] > [llength $lane_groups]} { error "[llength $lanes] lanes, colours for [llength $lane_groups]" }
+foreach lane $lanes { dict set groups "lane $lane" [lindex $lane_groups $lane] }
+
+proc save_picture {out} {
+  global block unit_of groups colours
+  set die [$block getDieArea]
+  set width [ord::dbu_to_microns [$die dx]]
+  set height [ord::dbu_to_microns [$die dy]]
+
+  gui::clear_highlights -1
+  gui::clear_selections
+  foreach inst [array names unit_of] {
+    gui::highlight_inst [$inst getName] [dict get $groups $unit_of($inst)]
+  }
+
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+
+  # Legend right of the die
+  set y [expr {$height - 4}]
+  foreach {unit group} $groups {
+    add_label -position [list [expr {$width + 4}] $y] -anchor "left center" -color [lindex $colours $group] $unit
+    set y [expr {$y - 7}]
+  }
+
+  file mkdir $out
+  save_image -area [list -2 -2 [expr {$width + 50}] [expr {$height + 2}]] -width 800 $out/unit_placement.png
+}
+
+gui::show [list save_picture $out] false
+
 array set cells {}
 foreach inst [array names unit_of] { incr cells($unit_of($inst)) }
 set left 0

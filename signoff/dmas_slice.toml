@@ -65,6 +65,13 @@ scheme = "qualified"
 from = ["u_start_cdc.destination_data*", "u_status_cdc.destination_data*"]
 reason = "held data copy, taken under the synchronized request"
 
+# Scan ports in functional mode carry the delay stream's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.471]
+output_ns = [0.0, 0.471]
+
 # The fabric reset is released on hclk with the AHB-Lite budget
 [[timing.port]]
 name = "hresetn"
