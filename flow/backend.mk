@@ -64,3 +64,10 @@ $(FLOW_DIR)/views/views.done: $(FLOW_DIR)/views/inputs.md5 $(FLOW_DIR)/final/fin
 	$(call run_stage,views FF,$(@D)/views_FF.log,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
 	cp $(FLOW_DIR)/final/final.gds $(@D)/$(DESIGN_TOP).gds
 	@touch $@
+
+# The abstract and the timing models are committed for the top level; the
+# sign-off run checks them against the ones just built
+.PHONY: update-views
+update-views: $(FLOW_DIR)/views/views.done
+	@mkdir -p views
+	cp $(FLOW_DIR)/views/$(DESIGN_TOP).lef $(FLOW_DIR)/views/$(DESIGN_TOP)_SS.lib $(FLOW_DIR)/views/$(DESIGN_TOP)_FF.lib views/

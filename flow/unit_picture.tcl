@@ -2,13 +2,11 @@
 source flow/common.tcl
 
 set odb [expr {[info exists ::env(PICTURE_ODB)] ? $::env(PICTURE_ODB) : "[stage_dir final]/final.odb"}]
-set out [expr {[info exists ::env(PICTURE_DIR)] ? $::env(PICTURE_DIR) : "build/unit_picture"}]
 read_libraries SS
 read_db $odb
 set block [ord::get_db_block]
 
-# Units by their top-level instance. The lanes are found in the database,
-# so a change of LANES needs no edit here.
+# Units by top-level instance, lanes as found in the database
 set units [dict create \
   u_echo_stage "echo stage" \
   u_delay_front "delay front" \
@@ -28,8 +26,9 @@ foreach inst [$block getInsts] {
 }
 
 # Named cells
-# Only flops, clock gates and other hand-placed cells keep their hierarchical
-# names through synthesis; the logic between them comes out as _NNNNN_.
+# Synthesis keeps the hierarchical name only on flops, clock gates and other
+# instantiated cells. The logic between them is named _NNNNN_ and is
+# coloured through its connections below.
 array set unit_of {}
 array set named {}
 set queue {}
@@ -42,13 +41,11 @@ foreach inst [$block getInsts] {
   lappend queue $inst
 }
 
-# Logic to the register it feeds
-# A gate takes the unit of the nearest named cell in its fanout. Scan and
-# clock pins are not followed, so the scan-enable and clock trees stay
-# uncoloured.
+# Logic to the nearest register it feeds
+# Scan and clock pins are not followed, so the scan-enable and clock trees
+# stay uncoloured.
 for {set i 0} {$i < [llength $queue]} {incr i} {
   set inst [lindex $queue $i]
-  set unit $unit_of($inst)
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set mterm [$iterm getMTerm]
@@ -59,17 +56,17 @@ for {set i 0} {$i < [llength $queue]} {incr i} {
       if {![$source isOutputSignal]} continue
       set driver [$source getInst]
       if {[info exists unit_of($driver)] || [[$driver getMaster] isBlock]} continue
-      set unit_of($driver) $unit
+      set unit_of($driver) $unit_of($inst)
       lappend queue $driver
     }
   }
 }
 
-# Logic that feeds only a bank or an output port takes the unit of its
-# driver. A clock gate's output leads into the clock tree, so it is skipped.
+# Logic that feeds only a bank or an output port, from its driver
+# A clock gate's output is not followed, because it leads into the clock
+# tree.
 for {set i 0} {$i < [llength $queue]} {incr i} {
   set inst [lindex $queue $i]
-  set unit $unit_of($inst)
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "GCLK"} continue
     set net [$iterm getNet]
@@ -78,24 +75,78 @@ for {set i 0} {$i < [llength $queue]} {incr i} {
       if {![$sink isInputSignal] || [[$sink getMTerm] getSigType] ne "SIGNAL"} continue
       set receiver [$sink getInst]
       if {[info exists unit_of($receiver)] || [[$receiver getMaster] isBlock]} continue
-      set unit_of($receiver) $unit
+      set unit_of($receiver) $unit_of($inst)
       lappend queue $receiver
     }
   }
 }
 
 # Colours
-# Sixteen highlight groups, drawn at fixed colours. Neighbouring lanes get
-# far-apart colours; purple is left out, since it draws as dark magenta.
+# The GUI has sixteen highlight groups of fixed colour. Neighbouring lanes
+# get far-apart colours. Purple is left out, because it is the same colour
+# as dark magenta.
 set colours {green yellow cyan magenta red dark_green dark_magenta blue orange purple lime teal pink brown indigo turquoise}
-set lane_groups {1 7 8 2 4 10 3 15}
-set groups [dict create "echo stage" 0 "delay front" 12 crossbar 11 "pixel output" 6 "register file" 14 control 13]
-set lanes [lsort -integer [lmap {top unit} $units {expr {[string match "lane *" $unit] ? [lindex $unit 1] : [continue]}}]]
-if {[llength $lanes] > [llength $lane_groups]} { error "[llength $lanes] lanes, colours for [llength $lane_groups]" }
+set lane_groups {1 7 8 2 4 0 3 12}
+set groups [dict create "echo stage" 15 "delay front" 13 crossbar 10 "pixel output" 6 "register file" 5 control 14]
+set lanes [lsort -integer [lmap unit [dict values $units] {
+  if {![string match "lane *" $unit]} continue
+  lindex $unit 1
+}]]
+if {[llength $lanes] > [llength $lane_groups]} {
+  error "[llength $lanes] lanes, but colours for [llength $lane_groups]"
+}
 foreach lane $lanes { dict set groups "lane $lane" [lindex $lane_groups $lane] }
 
+# Cell count, centre and densest 10 um square of each unit
+array set cells {}
+array set sum_x {}
+array set sum_y {}
+array set square {}
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+foreach inst [array names unit_of] {
+  set unit $unit_of($inst)
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  incr cells($unit)
+  incr sum_x($unit) $x
+  incr sum_y($unit) $y
+  incr square($unit,[expr {$x / $bin}],[expr {$y / $bin}])
+}
+array set centre {}
+array set densest {}
+foreach unit [array names cells] {
+  set centre($unit) [list [ord::dbu_to_microns [expr {$sum_x($unit) / $cells($unit)}]] \
+    [ord::dbu_to_microns [expr {$sum_y($unit) / $cells($unit)}]]]
+  set most 0
+  foreach key [array names square "$unit,*"] {
+    if {$square($key) <= $most} continue
+    set most $square($key)
+    lassign [lrange [split $key ,] 1 2] column row
+    set densest($unit) [list [expr {($column + 0.5) * 10}] [expr {($row + 0.5) * 10}]]
+  }
+}
+
+# Colour table
+set out [expr {[info exists ::env(PICTURE_DIR)] ? $::env(PICTURE_DIR) : "build/unit_picture"}]
+file mkdir $out
+set table [open $out/unit_placement.txt w]
+puts $table "Placement by unit of $odb\n"
+puts $table [format "%-14s %-13s %6s %6s %15s  %s" Unit Colour Named Cells "Centre (um)" Instances]
+dict for {unit group} $groups {
+  set tops [lmap {top name} $units {expr {$name eq $unit ? [string map {\\ ""} $top] : [continue]}}]
+  puts $table [format "%-14s %-13s %6d %6d %7.1f %7.1f  %s" $unit [lindex $colours $group] \
+    $named($unit) $cells($unit) {*}$centre($unit) [join $tops ", "]]
+}
+set clear 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && ![info exists unit_of($inst)]} { incr clear }
+}
+puts $table "\nUncoloured core cells: $clear (clock tree, scan-enable and test-mode buffers)"
+close $table
+
 proc save_picture {out} {
-  global block unit_of groups colours
+  global block unit_of groups colours densest
   set die [$block getDieArea]
   set width [ord::dbu_to_microns [$die dx]]
   set height [ord::dbu_to_microns [$die dy]]
@@ -106,29 +157,42 @@ proc save_picture {out} {
     gui::highlight_inst [$inst getName] [dict get $groups $unit_of($inst)]
   }
 
+  # Cells and bank outlines; no wiring, pins, fill or blockages
+  gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Blockages/*" visible false
+
+  # Lane numbers where each lane is densest, since a lane's mean position
+  # can fall between its pieces
+  dict for {unit group} $groups {
+    if {[string match "lane *" $unit]} {
+      add_label -position $densest($unit) -color white -size 14 [lindex $unit 1]
+    }
+  }
+  # Keep-out edges as rulers, because the GUI's blockage hatching came out
+  # on only some of the banks at this size
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lassign [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $dbu}] x0 y0 x1 y1
+    gui::add_ruler $x0 $y0 $x1 $y0 keep-out
+    gui::add_ruler $x0 $y0 $x0 $y1
+  }
 
   # Legend right of the die
   set y [expr {$height - 4}]
-  foreach {unit group} $groups {
-    add_label -position [list [expr {$width + 4}] $y] -anchor "left center" -color [lindex $colours $group] $unit
-    set y [expr {$y - 7}]
+  dict for {unit group} $groups {
+    add_label -position [list [expr {$width + 4}] $y] -anchor "left center" -color [lindex $colours $group] -size 14 "\u25a0"
+    add_label -position [list [expr {$width + 10}] $y] -anchor "left center" -color white $unit
+    set y [expr {$y - 8}]
   }
+  add_label -position [list [expr {$width + 4}] [expr {$y - 4}]] -anchor "left center" -color gray \
+    [format "%.1f x %.1f um" $width $height]
 
-  file mkdir $out
-  save_image -area [list -2 -2 [expr {$width + 50}] [expr {$height + 2}]] -width 800 $out/unit_placement.png
+  save_image -area [list -2 -2 [expr {$width + 52}] [expr {$height + 2}]] -width 800 $out/unit_placement.png
+  save_image -area [list -2 -2 [expr {$width + 56}] [expr {$height + 2}]] -width 800 /tmp/up/second.png
+  save_image -area [list -2 -2 [expr {$width + 52}] [expr {$height + 2}]] -width 800 /tmp/up/third.png
 }
 
 gui::show [list save_picture $out] false
-
-array set cells {}
-foreach inst [array names unit_of] { incr cells($unit_of($inst)) }
-set left 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE" && ![info exists unit_of($inst)]} { incr left }
-}
-foreach unit [lsort [array names cells]] { puts [format "%-14s %6d named %6d cells" $unit $named($unit) $cells($unit)] }
-puts "uncoloured core cells $left"
