@@ -24,7 +24,7 @@ $(FLOW_DIR)/cts/inputs.md5: $(FLOW_DIR)/stitch/inputs.md5 $(COMMON) flow/cts.tcl
 $(FLOW_DIR)/route/global.md5: $(FLOW_DIR)/cts/inputs.md5 $(COMMON) flow/route.tcl
 $(FLOW_DIR)/route/inputs.md5: $(FLOW_DIR)/route/global.md5 $(COMMON) flow/route.tcl
 $(FLOW_DIR)/eco/inputs.md5: $(FLOW_DIR)/route/inputs.md5 $(COMMON) flow/eco.tcl constraints/func.sdc
-$(FLOW_DIR)/final/inputs.md5: $(FLOW_DIR)/eco/inputs.md5 $(COMMON) flow/finish.tcl flow/final_pictures.tcl
+$(FLOW_DIR)/final/inputs.md5: $(FLOW_DIR)/eco/inputs.md5 $(COMMON) flow/finish.tcl flow/final_pictures.tcl flow/unit_picture.tcl
 $(FLOW_DIR)/views/inputs.md5: $(FLOW_DIR)/final/inputs.md5 $(COMMON) flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
 $(FLOW_DIR)/route/global.md5: FORCE
@@ -57,6 +57,7 @@ $(FLOW_DIR)/eco/eco.odb: $(FLOW_DIR)/eco/inputs.md5 $(FLOW_DIR)/route/route.odb
 $(FLOW_DIR)/final/final.gds: $(FLOW_DIR)/final/inputs.md5 $(FLOW_DIR)/eco/eco.odb
 	$(call run_stage,final,$(@D)/final.log,KLAYOUT="$(KLAYOUT)" $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,final pictures,$(@D)/pictures.log,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final_pictures.tcl)
+	$(call run_stage,unit picture,$(@D)/unit_picture.log,PICTURE_ODB=$(@D)/final.odb PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/unit_picture.tcl)
 
 # One session a corner, so each timing model sees only its own library
 $(FLOW_DIR)/views/views.done: $(FLOW_DIR)/views/inputs.md5 $(FLOW_DIR)/final/final.gds

@@ -19,9 +19,11 @@ set units [dict create \
   u_reset_sync control \
   u_core_reset_sync control \
   u_fabric_reset_sync control]
+set lanes {}
 foreach inst [$block getInsts] {
-  if {[regexp {^lanes\\\[([0-9]+)\\\]\.} [$inst getName] -> lane]} {
+  if {[regexp {^lanes\\\[([0-9]+)\\\]\.} [$inst getName] -> lane] && $lane ni $lanes} {
     dict set units "lanes\\\[$lane\\\]" "lane $lane"
+    lappend lanes $lane
   }
 }
 
@@ -88,14 +90,10 @@ for {set i 0} {$i < [llength $queue]} {incr i} {
 set colours {green yellow cyan magenta red dark_green dark_magenta blue orange purple lime teal pink brown indigo turquoise}
 set lane_groups {1 7 8 2 4 0 3 12}
 set groups [dict create "echo stage" 15 "delay front" 13 crossbar 10 "pixel output" 6 "register file" 5 control 14]
-set lanes [lsort -integer [lmap unit [dict values $units] {
-  if {![string match "lane *" $unit]} continue
-  lindex $unit 1
-}]]
 if {[llength $lanes] > [llength $lane_groups]} {
   error "[llength $lanes] lanes, but colours for [llength $lane_groups]"
 }
-foreach lane $lanes { dict set groups "lane $lane" [lindex $lane_groups $lane] }
+foreach lane [lsort -integer $lanes] { dict set groups "lane $lane" [lindex $lane_groups $lane] }
 
 # Cell count, centre and densest 10 um square of each unit
 array set cells {}
@@ -134,15 +132,18 @@ set table [open $out/unit_placement.txt w]
 puts $table "Placement by unit of $odb\n"
 puts $table [format "%-14s %-13s %6s %6s %15s  %s" Unit Colour Named Cells "Centre (um)" Instances]
 dict for {unit group} $groups {
-  set tops [lmap {top name} $units {expr {$name eq $unit ? [string map {\\ ""} $top] : [continue]}}]
+  set tops {}
+  dict for {top name} $units {
+    if {$name eq $unit} { lappend tops [string map {\\ ""} $top] }
+  }
   puts $table [format "%-14s %-13s %6d %6d %7.1f %7.1f  %s" $unit [lindex $colours $group] \
     $named($unit) $cells($unit) {*}$centre($unit) [join $tops ", "]]
 }
-set clear 0
+set uncoloured 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE" && ![info exists unit_of($inst)]} { incr clear }
+  if {[[$inst getMaster] getType] eq "CORE" && ![info exists unit_of($inst)]} { incr uncoloured }
 }
-puts $table "\nUncoloured core cells: $clear (clock tree, scan-enable and test-mode buffers)"
+puts $table "\nUncoloured core cells: $uncoloured (clock tree, scan-enable and test-mode buffers)"
 close $table
 
 proc save_picture {out} {
@@ -170,29 +171,32 @@ proc save_picture {out} {
       add_label -position $densest($unit) -color white -size 14 [lindex $unit 1]
     }
   }
-  # Keep-out edges as rulers, because the GUI's blockage hatching came out
-  # on only some of the banks at this size
+
+  # Keep-out as a label and two rulers. The GUI's blockage hatching is left
+  # off, because at this size it came out on only some of the banks.
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
     lassign [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $dbu}] x0 y0 x1 y1
-    gui::add_ruler $x0 $y0 $x1 $y0 keep-out
+    gui::add_ruler $x0 $y0 $x1 $y0
     gui::add_ruler $x0 $y0 $x0 $y1
+    add_label -position [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] -color white keep-out
   }
 
   # Legend right of the die
   set y [expr {$height - 4}]
   dict for {unit group} $groups {
     add_label -position [list [expr {$width + 4}] $y] -anchor "left center" -color [lindex $colours $group] -size 14 "\u25a0"
-    add_label -position [list [expr {$width + 10}] $y] -anchor "left center" -color white $unit
+    add_label -position [list [expr {$width + 11}] $y] -anchor "left center" -color white $unit
     set y [expr {$y - 8}]
   }
   add_label -position [list [expr {$width + 4}] [expr {$y - 4}]] -anchor "left center" -color gray \
     [format "%.1f x %.1f um" $width $height]
 
-  save_image -area [list -2 -2 [expr {$width + 52}] [expr {$height + 2}]] -width 800 $out/unit_placement.png
-  save_image -area [list -2 -2 [expr {$width + 56}] [expr {$height + 2}]] -width 800 /tmp/up/second.png
-  save_image -area [list -2 -2 [expr {$width + 52}] [expr {$height + 2}]] -width 800 /tmp/up/third.png
+  save_image -area [list -2 -2 [expr {$width + 60}] [expr {$height + 2}]] -width 800 $out/unit_placement.png
 }
 
 gui::show [list save_picture $out] false
+
+# Palette PNG, about a third of the size
+exec convert $out/unit_placement.png -colors 256 PNG8:$out/unit_placement.png
