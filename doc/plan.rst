@@ -249,23 +249,22 @@ no reset changes while the other side may sample it. START carries the line
 geometry to the core, and the status copy refreshes continuously towards the
 fabric.
 
-Timing exceptions inside one clock
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing exceptions on the data copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The functional SDC takes the hold check off every path from the two data
-copies (``set_false_path -hold -from $start_copy`` and ``-from
-$status_copy``). Sign-off counts those as false paths inside one clock,
-because each copy also reaches flops of its own clock. Those paths are the
-scan chain and nothing else: an OpenSTA session on the layout of run S1,
-reading the functional SDC without those two lines and listing every
-hold path from the copies to registers of their own clock, found 21
-endpoints from the START copy on ``hclk`` and 89 from the status copy on
-``core_clk``, every one an SI pin of a scan flop. In the functional mode
-``scan_en`` is 0 by case analysis, so no SI pin is captured and these
-paths need no hold check. The shift SDC, which does select SI, keeps their
-hold checks and limits its own copy exceptions to the other clock. The next
-edit of the functional SDC limits its exceptions the same way (``-to`` the
-other clock).
+Both SDCs take the hold check off the paths from the two data copies into
+the other clock only (``set_false_path -hold -from $start_copy -to [get_clocks
+core_clk]``, and the status copy to ``hclk``), and bound them with one
+period of the destination clock. The copies also reach flops of their own
+clock, and those paths are the scan chain and nothing else: an OpenSTA
+session on the layout of run S1, reading the functional SDC without the
+copy exceptions and listing every hold path from the copies to registers
+of their own clock, found 21 endpoints from the START copy on ``hclk`` and
+89 from the status copy on ``core_clk``, every one an SI pin of a scan
+flop. They keep their setup and hold checks in both modes, so every repair
+of the flow sees them. Up to run S2 the functional SDC took the hold check
+off every path from the copies, which hid these scan paths from the
+flow's repairs and left -34.8 ps of hold in shift mode.
 
 Floorplan
 ---------
@@ -278,7 +277,11 @@ with 8,358 flops, 6,870 um2 without the SRAMs (run R5 in ``runs/``). With
 the scan flops and the SRAMs, 52% gives a core of 233.442 x 156.060 um on
 the row (0.27 um) and site (0.054 um) grid. The planned size of the slice is
 therefore 54,000 cells, not 50,000, and nothing was cut or added to reach
-either figure.
+either figure. The outline was frozen with the RTL: the die of 235.602 x
+158.220 um (the core plus a 1.08 um margin) is set as figures in
+``flow/settings.tcl``, so a repair or a late change cannot move it, and the
+floorplan stage and ``make check-floorplan`` report the starting
+utilization against the 52% target.
 
 The keep-out for the process and temperature monitor is a square at the
 northeast corner with a side of one fifth of the core height, rounded up to
