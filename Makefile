@@ -91,7 +91,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/dmas_slice.toml
 CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: test function early own-checks signoff
+.PHONY: test function early own-checks check-handoff signoff
 
 test: function ci-flow early
 
@@ -108,6 +108,14 @@ own-checks: $(FLOW_DIR)/final/final.gds
 	$(PYTHON) scripts/four_state_sim.py --odb $(FLOW_DIR)/final/final.odb
 	$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/final/final.def
 	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_DIR)/final/final.odb
+	$(MAKE) check-handoff
+
+# The committed hand-off views, read as the top level reads them
+HANDOFF_VIEWS ?= views
+check-handoff:
+	$(PYTHON) scripts/check_handoff.py --lef $(HANDOFF_VIEWS)/$(DESIGN_TOP).lef \
+	  --ss $(HANDOFF_VIEWS)/$(DESIGN_TOP)_SS.lib --ff $(HANDOFF_VIEWS)/$(DESIGN_TOP)_FF.lib \
+	  --arrivals $(HANDOFF_VIEWS)/$(DESIGN_TOP)_SS_arrival.json --arrivals $(HANDOFF_VIEWS)/$(DESIGN_TOP)_FF_arrival.json
 
 signoff: views own-checks
 	$(SIGNOFF) run $(CONFIG)

@@ -71,4 +71,4 @@ $(FLOW_DIR)/views/views.done: $(FLOW_DIR)/views/inputs.md5 $(FLOW_DIR)/final/fin
 .PHONY: update-views
 update-views: $(FLOW_DIR)/views/views.done
 	@mkdir -p views
-	cp $(FLOW_DIR)/views/$(DESIGN_TOP).lef $(FLOW_DIR)/views/$(DESIGN_TOP)_SS.lib $(FLOW_DIR)/views/$(DESIGN_TOP)_FF.lib views/
+	cp $(foreach file,.lef _SS.lib _FF.lib _SS_arrival.json _FF_arrival.json,$(FLOW_DIR)/views/$(DESIGN_TOP)$(file)) views/

@@ -31,6 +31,14 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/${top}_$corner.spef
 read_spef $out/${top}_$corner.spef
 report_worst_slack -max -digits 1
+
+# Mean register arrival of each clock, which the port budgets count from.
+# The timing model holds only the earliest and latest clock pins, so the
+# top balances its tree against this figure.
+set file [open $out/${top}_${corner}_arrival.json w]
+puts $file [format {{"clock_arrival_core_clk_func_%s_ns": %.5f, "clock_arrival_hclk_func_%s_ns": %.5f}} \
+  $corner [expr {[mean_clock_arrival core_clk] / 1000.0}] $corner [expr {[mean_clock_arrival hclk] / 1000.0}]]
+close $file
 report_worst_slack -min -digits 1
 step "extraction"
 

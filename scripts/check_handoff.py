@@ -62,7 +62,8 @@ def setting_list(settings, name):
 
 def read_outline(settings):
     """Die width and height, keep-out fraction and row height."""
-    return tuple(setting_number(settings, name) for name in ("die_width", "die_height", "keepout_fraction", "row_height"))
+    names = ("die_width", "die_height", "keepout_fraction", "row_height")
+    return tuple(setting_number(settings, name) for name in names)
 
 
 def read_pin_groups(path, settings):
@@ -167,7 +168,8 @@ def read_lef(path):
                     raise ViewError(f"RECT not read: {' '.join(tokens[index:end])}")
                 x0, y0, x1, y1 = (float(value) for value in fields)
                 origin_x, origin_y = macro["origin"]
-                shape = (layer, min(x0, x1) + origin_x, min(y0, y1) + origin_y, max(x0, x1) + origin_x, max(y0, y1) + origin_y)
+                shape = (layer, min(x0, x1) + origin_x, min(y0, y1) + origin_y,
+                         max(x0, x1) + origin_x, max(y0, y1) + origin_y)
                 if state == "port":
                     pin["shapes"].append(shape)
                 else:
@@ -284,8 +286,8 @@ def table_templates(library):
     templates = {}
     for group in library["groups"]:
         if group["kind"] == "lu_table_template":
-            variables = [group["attributes"][key] for key in ("variable_1", "variable_2", "variable_3") if key in group["attributes"]]
-            templates[group["arguments"][0]] = variables
+            keys = ("variable_1", "variable_2", "variable_3")
+            templates[group["arguments"][0]] = [group["attributes"][key] for key in keys if key in group["attributes"]]
     return templates
 
 
@@ -304,8 +306,8 @@ class Model:
         self.load = load / self.load_scale
         self.worst_entry_tables = 0
 
-    def table(self, group, worst):
-        """The value at the block's load on a load axis, else the worst entry."""
+    def table(self, group, worst, load=0.0):
+        """The value at a load on a load axis, else the worst entry."""
         template = group["arguments"][0] if group["arguments"] else "scalar"
         rows = numbers(group["complex"].get("values", [[]])[0])
         if not rows or not rows[0]:
@@ -323,9 +325,9 @@ class Model:
                 raise ViewError(f"table {group['kind']} has {len(values)} values on {len(axis)} loads")
             if len(axis) == 1:
                 return values[0] * self.time_scale
-            upper = next((i for i in range(1, len(axis)) if axis[i] >= self.load), len(axis) - 1)
+            upper = next((i for i in range(1, len(axis)) if axis[i] >= load), len(axis) - 1)
             lower = upper - 1
-            fraction = (self.load - axis[lower]) / (axis[upper] - axis[lower])
+            fraction = (load - axis[lower]) / (axis[upper] - axis[lower])
             return (values[lower] + fraction * (values[upper] - values[lower])) * self.time_scale
         self.worst_entry_tables += 1
         entries = [value for row in rows for value in row]
@@ -339,11 +341,14 @@ class Model:
 
     def value(self, pin, clock, timing_type, tables, worst):
         """Worst over rise and fall of an arc's tables, or None without the arc."""
+        # The output pin's own capacitance is the block's wire to it, which
+        # the tables count in their load as the top's timer does.
+        load = self.load + float(self.pins[pin]["attributes"].get("capacitance", 0.0))
         found = []
         for arc in self.arcs(pin, clock, timing_type):
             for group in arc["groups"]:
                 if group["kind"] in tables:
-                    found.append(self.table(group, worst))
+                    found.append(self.table(group, worst, load))
         if not found:
             return None
         return max(found) if worst == "max" else min(found)
@@ -413,10 +418,12 @@ def read_sdc(path):
         if command == "create_clock":
             name = words[words.index("-name") + 1]
             clocks.setdefault(name, {})["period"] = float(words[words.index("-period") + 1])
-        elif command == "set_clock_uncertainty":
+        elif command == "set_clock_uncertainty" and not {"-from", "-to", "-rise_from", "-fall_from"} & set(words):
             clock = re.fullmatch(r"\[get_clocks\s+(\S+)\]", words[-1])
-            side = "setup" if "-setup" in words else "hold" if "-hold" in words else None
-            if clock and side:
+            if not clock:
+                raise ViewError(f"not read: {line}")
+            sides = [side for side in ("setup", "hold") if f"-{side}" in words] or ["setup", "hold"]
+            for side in sides:
                 clocks.setdefault(clock.group(1), {})[side] = float(words[-2])
         elif command == "set_load" and words[-1] == "[all_outputs]":
             load = float(words[1])
@@ -479,7 +486,9 @@ def read_arrivals(paths):
     arrivals = {}
     for path in paths:
         data = json.loads(Path(path).read_text())
-        figures = data.get("figures", data)
+        figures = data.get("figures", data) if isinstance(data, dict) else None
+        if not isinstance(figures, dict):
+            raise ViewError(f"{path} holds no figures")
         for key, value in figures.items():
             match = re.fullmatch(r"clock_arrival_(\w+?)_func_([A-Za-z0-9]+)_ns", key)
             if match:
@@ -487,7 +496,7 @@ def read_arrivals(paths):
     return arrivals
 
 
-# Ports that the sign-off configuration allows to be unread or constant
+# Unread and constant ports
 
 def read_allowed(path):
     with open(path, "rb") as file:
@@ -541,7 +550,7 @@ def check_pins(verdict, lef, groups, die_width, die_height):
         if group is None:
             unplaced.append(name)
             continue
-        patterns, edge, layers = group
+        _, edge, layers = group
         touching = {
             "west": lambda shape: abs(shape[1]) <= TOLERANCE,
             "east": lambda shape: abs(shape[3] - die_width) <= TOLERANCE,
@@ -549,7 +558,8 @@ def check_pins(verdict, lef, groups, die_width, die_height):
             "north": lambda shape: abs(shape[4] - die_height) <= TOLERANCE,
         }[edge]
         shapes = pin["shapes"]
-        if not shapes or not any(touching(shape) for shape in shapes) or any(shape[0] not in layers for shape in shapes):
+        on_layers = all(shape[0] in layers for shape in shapes)
+        if not shapes or not on_layers or not any(touching(shape) for shape in shapes):
             where = ", ".join(f"{shape[0]} ({shape[1]:.3f}, {shape[2]:.3f})" for shape in shapes) or "no shape"
             misplaced.append(f"{name} at {where}, wanted {edge} on {'/'.join(layers)}")
             continue
@@ -564,6 +574,10 @@ def check_pins(verdict, lef, groups, die_width, die_height):
         verdict(True, f"pins: {summary}")
 
 
+def box_text(shape):
+    return f"{shape[0]} ({shape[1]:.3f}, {shape[2]:.3f}) to ({shape[3]:.3f}, {shape[4]:.3f})"
+
+
 def check_keepout(verdict, lef, die_width, die_height, side):
     area = (die_width - side, die_height - side, die_width, die_height)
     inside = []
@@ -572,10 +586,10 @@ def check_keepout(verdict, lef, die_width, die_height, side):
         for shape in pin["shapes"]:
             pin_shapes += 1
             if overlaps(shape[1:], area):
-                inside.append(f"pin {name} on {shape[0]} ({shape[1]:.3f}, {shape[2]:.3f}) to ({shape[3]:.3f}, {shape[4]:.3f})")
+                inside.append(f"pin {name} on {box_text(shape)}")
     for shape in lef["obstructions"]:
         if overlaps(shape[1:], area):
-            inside.append(f"obstruction on {shape[0]} ({shape[1]:.3f}, {shape[2]:.3f}) to ({shape[3]:.3f}, {shape[4]:.3f})")
+            inside.append(f"obstruction on {box_text(shape)}")
     text = (f"keep-out: {side:.3f} um square from ({area[0]:.3f}, {area[1]:.3f}), "
             f"{pin_shapes} pin shapes and {len(lef['obstructions'])} obstructions read")
     if inside:
@@ -629,6 +643,9 @@ def port_slack(model, port, direction, check, budgets, arrival, clock_figures):
 def check_interface(verdict, corner, model, interface, ports, clocks, delays, arrivals, allowed):
     """Worst setup and hold slack of each direction of one interface at one corner."""
     allowed_kind = {"input": "unread inputs", "output": "constant outputs"}
+    others = [name for name, direction in ports if direction not in allowed_kind]
+    if others:
+        verdict(False, f"{corner} {interface}: {len(others)} ports neither input nor output: {listed(others)}")
     for check in ("setup", "hold"):
         for direction in ("input", "output"):
             slacks = []
@@ -643,7 +660,8 @@ def check_interface(verdict, corner, model, interface, ports, clocks, delays, ar
                 if (clock, corner) not in arrivals:
                     untimed.setdefault(f"no mean arrival of {clock} at {corner}", []).append(port)
                     continue
-                slack, detail = port_slack(model, port, direction, check, budgets, arrivals[(clock, corner)], clocks[clock])
+                arrival = arrivals[(clock, corner)]
+                slack, detail = port_slack(model, port, direction, check, budgets, arrival, clocks[clock])
                 if slack is None and port in allowed:
                     excused += 1
                 elif slack is None:
@@ -657,7 +675,8 @@ def check_interface(verdict, corner, model, interface, ports, clocks, delays, ar
                 verdict(False, f"{label} {sum(len(names) for names in untimed.values())} ports not timed, {reasons}")
             elif slacks:
                 slack, port, detail = min(slacks)
-                verdict(slack >= 0, f"{label} worst of {len(slacks):3d} {port:16s} slack {slack:7.1f} ps: {detail}{unused}")
+                verdict(slack >= 0,
+                        f"{label} worst of {len(slacks):3d} {port:16s} slack {slack:7.1f} ps: {detail}{unused}")
             elif excused:
                 verdict(True, f"{label} none timed{unused}")
 
@@ -682,14 +701,19 @@ def main():
     def attempt(what, function, *arguments):
         try:
             return function(*arguments)
-        except (OSError, ValueError, KeyError, IndexError, ViewError) as error:
+        except ViewError as error:
             verdict(False, f"{what}: {error}")
-            return None
+        except Exception as error:
+            verdict(False, f"{what}: {type(error).__name__} {error}")
+        return None
 
     # Inputs
     settings = attempt(f"settings {args.settings}", read_settings, args.settings)
-    outline = attempt("settings", read_outline, settings) if settings is not None else None
-    groups = attempt(f"floorplan {args.floorplan}", read_pin_groups, args.floorplan, settings) if settings is not None else None
+    outline = None
+    groups = None
+    if settings is not None:
+        outline = attempt("settings", read_outline, settings)
+        groups = attempt(f"floorplan {args.floorplan}", read_pin_groups, args.floorplan, settings)
     constraints = attempt(f"constraints {args.sdc}", read_sdc, args.sdc)
     arrivals = attempt("arrivals", read_arrivals, args.arrivals) or {}
     allowed = attempt(f"allowances {args.signoff}", read_allowed, args.signoff)
@@ -719,21 +743,20 @@ def main():
                 + (f"differing in the {'; '.join(differing)}" if differing else "the same in both models"))
 
     if constraints is None or allowed is None or len(models) != len(CORNERS):
-        verdict(False, "port timing: not checked, the constraints or a model were not read")
+        verdict(False, "port timing: not checked, the constraints, the allowances or a model were not read")
     else:
         clocks, load, delays = constraints
 
         # Insertion delay
-        # The models count their constraints and clock-to-output delays from
-        # the clock pin, with the block's own tree inside them, while the
-        # budgets count from the mean register arrival. So every port check
-        # adds that arrival, which the models do not hold and the caller
-        # passes in.
+        # Every port check adds the mean register arrival, because the models
+        # count from the clock pin with the block's own tree inside, while the
+        # budgets count from that arrival. The models hold only the earliest
+        # and the latest register, so the figure comes from the caller.
         attempt("insertion", check_insertion, verdict, models, clocks, arrivals)
 
         # Port timing
         print(f"Output delays are read at the {load:g} fF load of the constraints, which the budgets assume, "
-              f"rather than at the worst entry of their tables")
+              f"plus each pin's own capacitance, rather than at the worst entry of their tables")
         for corner, model in models.items():
             for interface, patterns in INTERFACES:
                 ports = [(name, pin["attributes"].get("direction")) for name, pin in model.pins.items()
