@@ -1,87 +1,230 @@
 Integration notes
 =================
 
-The slice is one hardened macro of 233.442 x 156.060 um (core), placed
-four times at the SoC top, one per 64-channel group. These notes give what
-the top needs to place it and close to its port budgets. Figures that come
-from layout runs name the run in ``runs/``.
+The slice ``dmas_slice`` is one hardened macro, which the SoC top places
+four times, once for each 64-channel group of the probe. ``make views``
+builds the hand-off (GDS, abstract LEF, Liberty models at SS and FF, the
+mean clock arrival at each corner, netlist, SPEF and both SDCs). ``make
+update-views`` copies the LEF, models and arrivals into ``views/``, which
+``make check-handoff`` reads as the top will.
+
+The figures come from the layout of run S2a (run R8's converged route with
+the timing ECO off), which the sign-off runs S2a and S2 judged. It is not
+signed off, and the views and figures of the signed-off layout will replace
+these. Figures that rest on the typical-only SRAM view or on the stated SRAM
+power are marked as estimates.
 
 Outline and keep-out
 --------------------
 
-A square of 31.86 um (118 rows) at the northeast corner of the core is kept
-free of pins, cells, SRAMs, signal routing and power straps for the chip's
-process and temperature monitor. The abstract LEF must leave it free, so
-that the top can place the monitor there. ``make views`` writes the
-abstract LEF with the block's obstructions cut around the keep-out, and
-stops if any cell, pin or supply wire lies in it. The views of the first
-whole sign-off run (S1) come from a layout whose router had not converged,
-so they are for trials of the top only.
+The macro is 235.602 x 158.220 um, an outline frozen with the RTL. A square
+of 31.86 um (one fifth of the height, rounded up to 118 rows) at the
+northeast corner, from (203.742, 126.360) um to the corner, is kept free for
+the chip's process and temperature monitor. It holds no pins, cells, SRAMs,
+signal wires or supply straps. The abstract LEF blocks M1 to M9 and the
+threshold-voltage layers over the rest of the macro, with each obstruction
+cut around the square. The square is therefore free on every layer, and the
+top can place the monitor there and route to it. Elsewhere the top reaches
+the macro only at its pins.
+
+The macro is delivered and checked at R0, and its pin edges were chosen for
+R0 (echo and delay from the west, pixels to the east, the fabric from the
+north), so all four instances should be placed at R0. Mirroring moves the
+pins and the keep-out. MY puts echo and delay on the east edge, pixels on
+the west edge and the keep-out at the northwest corner. MX puts the
+AHB-Lite, clock, reset and test pins on the south edge and the keep-out at
+the southeast corner, and R180 does both. The supply straps mirror too, so
+the bumps of a mirrored instance must land on the mirrored feed points.
 
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
+The abstract LEF holds 260 pins on the west edge, 66 on the east, 124 on
+the north and none on the south. Spans are those of pin centres, and pins
+alternate between the two layers of their edge in name order.
 
-   * - Edge
-     - Ports
-     - Layers
-   * - West
-     - ``echo_*``, ``dly_*``
-     - M4, M6
-   * - East, below the keep-out
-     - ``pix_*``
-     - M4, M6
-   * - North
-     - ``ahb_*``, ``core_clk``, ``core_rst_n``, ``hclk``, ``hresetn``,
-       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - M5, M7
+=================================  ====  =====  =======================  ======
+Interface                          Pins  Edge   Span (um)                Layers
+=================================  ====  =====  =======================  ======
+Echo (``echo_*``)                  130   west   y = 1.3 to 83.8          M4, M6
+Delay (``dly_*``)                  130   west   y = 86.4 to 156.9        M4, M6
+Pixel (``pix_*``)                  66    east   y = 86.4 to 125.1        M4, M6
+AHB-Lite (``ahb_*``)               86    north  x = 2.7 to 111.2         M5, M7
+Clocks and resets                  4     north  x = 114.8 to 120.8       M5
+Test (``test_mode``, ``scan_*``)   34    north  x = 125.0 to 200.6       M5, M7
+Supply (``VDD``, ``VSS``)          2            M9 straps (see Power)    M9
+=================================  ====  =====  =======================  ======
 
-Signals use M1 to M7. M8 and M9 carry power only.
+The clock and reset pins lie at the north middle (``core_clk``,
+``core_rst_n``, ``hclk``, ``hresetn`` from west to east). No pin comes
+within 1 um of the keep-out.
+
+Port timing
+-----------
+
+The port budgets count from the mean clock arrival at the registers of the
+block, and the models count from the clock pin with the block's tree inside
+each arc. The table reads the models with the top's registers clocked at the
+mean arrival (see Clock insertion), setup against the period less its
+uncertainty (28 ps on ``core_clk``, 100 ps on ``hclk``), hold against 8 ps
+and 10 fF on the outputs. Each port is a flop or a skid buffer at the pin,
+so no port path goes through a bank and these figures are not estimates.
+
+.. table:: Worst port slack in ps, from the models of run S2a's layout, to be
+   replaced by those of the signed-off layout
+
+   ================  ======  ========  =======  ========  =======
+   Ports             Budget  SS setup  SS hold  FF setup  FF hold
+   ================  ======  ========  =======  ========  =======
+   Echo inputs       376 ps  142.7     125.0    336.3     52.1
+   ``echo_ready``    376 ps  307.3     200.9    412.7     114.2
+   Delay inputs      471 ps  35.7      142.2    248.5     57.6
+   ``dly_ready``     471 ps  246.6     166.7    347.3     85.4
+   ``pix_ready``     518 ps  61.8      180.5    215.3     74.7
+   Pixel outputs     518 ps  116.8     129.3    248.4     65.9
+   AHB-Lite inputs   1.5 ns  1,206.0   57.6     1,459.8   24.8
+   AHB-Lite outputs  1.5 ns  1,562.3   112.9    1,647.9   58.6
+   ================  ======  ========  =======  ========  =======
+
+The tightest are ``dly_data[120]`` (setup at SS) and ``ahb_haddr[4]`` (hold
+at FF). The AHB-Lite inputs include ``hresetn``. ``ahb_htrans[0]`` and
+``ahb_hwdata[31:12]`` are not read and ``ahb_hrdata[31:24]`` read 0, so they
+have no arcs. ``core_rst_n`` only enters the reset synchronizer.
+
+To time the slice flat from its netlist, SPEF and ``func.sdc``, read the
+SPEF first. The SDC takes the register nearest the mean arrival as the
+reference of the budgets, and read before the SPEF it moved the port paths
+by up to 14.6 ps (run C1).
+
+Clock insertion
+---------------
+
+The models hold only the earliest and the latest register clock path of
+each clock (``min_clock_tree_path`` and ``max_clock_tree_path``). The
+budgets hang on the mean register arrival, which ``make views`` writes in
+``views/dmas_slice_SS_arrival.json`` and ``views/dmas_slice_FF_arrival.json``.
+The top must balance its tree to that figure, so that a top register on a
+port path sees the clock at the clock pin of the slice plus the mean arrival.
+
+.. table:: Register clock arrival in ps, run S2a's layout (mean from the
+   sign-off report, model paths as rise values)
+
+   ============  ======  ============  =========  =========  =============
+   Clock         Corner  Mean arrival  Model min  Model max  Stock balance
+   ============  ======  ============  =========  =========  =============
+   ``core_clk``  SS      339.4         281.8      424.0      440.2
+   ``core_clk``  FF      203.3         169.3      282.4      292.3
+   ``hclk``      SS      130.8         99.9       133.7      140.8
+   ``hclk``      FF      79.1          65.8       85.0       86.5
+   ============  ======  ============  =========  =========  =============
+
+A stock tree builder balances to the model instead. OpenROAD's clock tree
+synthesis takes the insertion delay of a macro clock pin as the mean of the
+rise and fall ``max_clock_tree_path`` (the last column). Its tree then
+clocks the registers of the slice about 101 ps early at SS and 89 ps early
+at FF against those of the top, and S2a's views miss four port checks:
+
+=================  =====  ======  ==================  ===================
+Port               Check  Corner  Slack at mean (ps)  Slack at stock (ps)
+=================  =====  ======  ==================  ===================
+``dly_data[120]``  setup  SS      35.7                -65.0
+``pix_ready``      setup  SS      61.8                -39.0
+``pix_data[55]``   hold   FF      65.9                -23.1
+``dly_ready``      hold   FF      85.4                -3.6
+=================  =====  ======  ==================  ===================
+
+The top should give its tree builder the mean arrival as the insertion
+delay of the macro and check the balance against it once the tree is built.
+The models carry no OCV derate and were written without the driving cell of
+the constraints, so the top applies its own derate and input drivers.
 
 Power
 -----
 
-The M9 straps are the supply pins of the macro. VDD straps lie at x = 6.28 +
-12k um and VSS straps at x = 3.08 + 12k um, from y = 1.07 to 157 um, and the
-three easternmost stop at y = 125.4 um below the keep-out. The M8 straps
-under them lie at the same offsets in y (VDD at y = 6.28 + 12k um, VSS at
-3.08 + 12k um). The analysis assumes that the SoC's bumps give each rail a
-feed point every 48 um in both directions over the whole block (the multiple
-of the strap pitch nearest a 50 um bump pitch), each on a crossing of its
-rail's M8 and M9 straps, where the bump's via stack lands: VDD at
+A mesh on M8 and M9 carries power alone over the macro. Its M9 straps are
+the supply pins, 20 a rail, 1.6 um wide at a 12 um pitch, with VDD centred
+at x = 6.28 + 12k um and VSS at x = 3.08 + 12k um. They run from y = 1.07 to
+157.15 um, and the three easternmost of each rail stop below the keep-out at
+y = 125.36 um. The M8 straps under them lie at the same offsets in y, and
+the five at y = 126.28 um and above stop at x = 201.2 um (VSS) and 201.4 um
+(VDD). The top connects to the M9 straps only.
+
+The static drop analysis feeds each rail at bumps every 48 um in both
+directions (the multiple of the strap pitch nearest a 50 um bump pitch),
+each on a crossing of that rail's M8 and M9 straps. VDD is fed at
 (30.28 + 48i, 30.28 + 48j) um and VSS at (27.08 + 48i, 27.08 + 48j) um for
-i = 0 to 4 and j = 0 to 2, less the two points of the easternmost column in
-the third row, which lie in the keep-out. The static IR analysis feeds each
-rail only at those points, so its 3% covers the path from the bump to the
-cells. A different bump pitch or bump position at the top needs the
-analysis to be repeated with its own points. The SRAMs are counted at 3 mW
-each.
+i = 0 to 4 and j = 0 to 2, less the third row of the easternmost column,
+which leaves 14 points a rail. The VDD point left out (222.28, 126.28) lies
+on no strap. The VSS straps do cross at (219.08, 123.08) um, but the
+analysis does not feed that point. Another bump pitch or position at the top
+needs the analysis repeated with its own points.
 
-Run S1 fed each rail at four columns only (x up to 174.28 um), which left
-the easternmost 60 um without a point, and put the VSS points 2.9 um off
-their M8 straps, so that each VSS point's current ran along the thin M9
-strap first. It read 3.0014% on VDD and 6.56% on VSS; those figures stand
-in the run record for that set of points.
+The limit of 3% per rail covers the path from the bump to the cells, and
+the drops of the levels add. The slice takes the share below, and the rest
+is left for the package, bumps and grid of the top. The figures take the
+SRAMs at their stated 3 mW each, so the shares are estimates too.
 
-Timing budgets
---------------
+.. table:: Static drop and workload power of one slice, run S2a's layout
 
-The port budgets are counted from the mean clock arrival at the macro's
-registers, as the constraints in ``constraints/func.sdc`` state them: echo
-376 ps, delay stream 471 ps, pixel stream 518 ps on ``core_clk``, and the
-AHB-Lite port and ``hresetn`` 1.5 ns on ``hclk``. ``core_rst_n`` is
-asynchronous and goes only into a two-flop synchronizer.
+   ====================  =====  ===================  ================  =======
+   Figure                Limit  Slice                Left for the top  Run
+   ====================  =====  ===================  ================  =======
+   Static drop, VDD      3%     1.93% (estimate)     1.07%             S2a, S2
+   Static drop, VSS      3%     2.15% (estimate)     0.85%             S2a, S2
+   Power at TT                  78.08 mW (estimate)                    S2
+   ====================  =====  ===================  ================  =======
 
-Streams
--------
+Scan
+----
 
-The echo and delay sources must be flushed and restarted at a line boundary
-after a core reset, before the next START, because the streams carry no line
-or channel marker. At power-up ``hresetn`` must stay low until at least 4
-``hclk`` cycles after the core has entered reset. The delay calculator keeps
-to the three rules for legal traffic in the interface document (entries
-within the line's echo, depths that never decrease along a lane, a beat span
-under 32 over any 16 pixels), and the four receive lines of a transmit are
-interleaved by depth.
+Scan is full, with the flops stitched by location into 16 chains after
+placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
+14 hold only ``core_clk`` flops and chain 15 only ``hclk`` flops, so no
+chain crosses a clock domain. The scan flops (SDFH) have only an inverted
+output, so a chain of odd length returns its input inverted. The lengths,
+8,358 flops in all, are from the stitch of run R9.
+
+=================================  ============  =====
+Chains                             Clock         Flops
+=================================  ============  =====
+0, 3, 7, 11                        ``core_clk``  545
+1, 2, 4 to 6, 8 to 10, 12 to 14    ``core_clk``  546
+15                                 ``hclk``      172
+=================================  ============  =====
+
+Two controls select the mode:
+
+=============  =====  ==========  ============================================
+Port           Shift  Functional  Effect when high
+=============  =====  ==========  ============================================
+``test_mode``  1      0           disables the banks, bypasses the reset
+                                  synchronizer and enables ``scan_out``
+``scan_en``    1      0           selects the scan inputs and opens the
+                                  clock gates
+=============  =====  ==========  ============================================
+
+``test_mode`` may change only while ``core_rst_n`` is low, and ``scan_out``
+reads 0 while it is low. Shift runs at 100 MHz (10 ns) on both clock pins,
+which stay separate clocks as in functional mode. In shift mode the data and
+scan ports have a budget of 2 ns from the mean arrival of their clock.
+
+Resets
+------
+
+Each domain has its own reset, and either may be asserted alone. At
+power-up both are asserted, and ``hresetn`` must stay low until at least
+4 ``hclk`` cycles after the core has entered reset.
+
+- ``core_rst_n`` is asynchronous and is synchronized to ``core_clk`` for
+  assertion and release. ``echo_ready``, ``dly_ready`` and ``pix_valid`` are
+  low from the third ``core_clk`` edge after it falls, and the core leaves
+  reset at the third edge after it rises. A core reset alone abandons the
+  running and queued lines, while the registers keep their contents.
+- ``hresetn`` is released synchronously to ``hclk``, and the register file
+  serves the first transfer after it rises. A fabric reset alone returns the
+  registers to their reset values while a running line goes on.
+
+The echo and delay streams carry no line or channel marker, so after a core
+reset both sources must be flushed and restarted at a line boundary before
+the next START. The full rules are in *Interface of the receive beamformer
+slice*, section Resets.

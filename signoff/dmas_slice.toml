@@ -81,8 +81,8 @@ input_ns = [0.0, 1.5]
 # Static drop fed at the bumps, 48 um apart for each rail in both
 # directions over the whole block, each on a crossing of its rail's M8 and
 # M9 straps, where the bump's via stack lands. The easternmost column has
-# no point at the third row, which lies in the keep-out above the straps'
-# ends.
+# no point at the third row: the VDD straps there end below the keep-out,
+# and the VSS crossing lies at the keep-out's corner, where no bump goes.
 [power]
 sources.VDD = [["M9", 30.28, 30.28], ["M9", 30.28, 78.28], ["M9", 30.28, 126.28], ["M9", 78.28, 30.28], ["M9", 78.28, 78.28], ["M9", 78.28, 126.28], ["M9", 126.28, 30.28], ["M9", 126.28, 78.28], ["M9", 126.28, 126.28], ["M9", 174.28, 30.28], ["M9", 174.28, 78.28], ["M9", 174.28, 126.28], ["M9", 222.28, 30.28], ["M9", 222.28, 78.28]]
 sources.VSS = [["M9", 27.08, 27.08], ["M9", 27.08, 75.08], ["M9", 27.08, 123.08], ["M9", 75.08, 27.08], ["M9", 75.08, 75.08], ["M9", 75.08, 123.08], ["M9", 123.08, 27.08], ["M9", 123.08, 75.08], ["M9", 123.08, 123.08], ["M9", 171.08, 27.08], ["M9", 171.08, 75.08], ["M9", 171.08, 123.08], ["M9", 219.08, 27.08], ["M9", 219.08, 75.08]]
