@@ -114,7 +114,7 @@ global_route -start_incremental
 # Slew and capacitance first, on the routed parasitics; test_mode is freed
 # for it as in the earlier stages
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
 set delay_cells [get_lib_cells */HB4xp67*]

@@ -97,7 +97,10 @@ if {$route_step eq "global"} {
   # over the global-route estimate on long nets (run S1: 0.33 to 0.35 ns on
   # 73 pins against Liberty's 0.32 ns at SS), hence the margins.
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $max_wire_length
+  # No wire-length bound here: on global-route parasitics it kept
+  # repair_design busy for over 30 minutes (run R9). The placement and tree
+  # stages have set it already.
+  repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]
   global_route -start_incremental
   detailed_placement
