@@ -88,3 +88,32 @@ clock, and that is where these scan paths are seen and buffered.
 
 Not compared: TT, which the flow does not time, and the clock-pin slew,
 which the flow reports only at the tree stage.
+
+Accumulate loops on the same layout
+-----------------------------------
+
+``python3 scripts/loop_slack.py build/signoff/c0`` gives the worst setup slack
+into each lane's 36-bit accumulate and 18-bit running sum at SS, the
+architecture's main timing risk (endpoint and startpoint left out here)::
+
+    Setup slack into the accumulate loops, func 
+    lane  loop                   slack  endpoint
+       0  36-bit accumulate      106.9  lanes[0]
+       0  18-bit running sum     170.5  lanes[0]
+       1  36-bit accumulate       67.0  lanes[1]
+       1  18-bit running sum     126.0  lanes[1]
+       2  36-bit accumulate      115.7  lanes[2]
+       2  18-bit running sum     212.3  lanes[2]
+       3  36-bit accumulate       69.5  lanes[3]
+       3  18-bit running sum      98.2  lanes[3]
+       4  36-bit accumulate       99.8  lanes[4]
+       4  18-bit running sum     190.1  lanes[4]
+       5  36-bit accumulate       95.3  lanes[5]
+       5  18-bit running sum     177.3  lanes[5]
+       6  36-bit accumulate       85.5  lanes[6]
+       6  18-bit running sum     181.6  lanes[6]
+       7  36-bit accumulate      122.0  lanes[7]
+       7  18-bit running sum     206.7  lanes[7]
+
+The worst is +67.0 ps, lane 1's accumulate. These are S2a's figures, not
+the closing layout's.

@@ -12,16 +12,16 @@ holds four slices and adds their cross terms at the top.
 ![Routed layout, run S2a: detailed route converged, DRC and LVS clean](runs/s2a_layout.png)
 
 The design is **not signed off**. The latest whole `signoff` run (S2,
-with `--record`) judged a converged route (run R8: 0 router violations
-after pass 7) in the `func` and `shift` modes at SS, TT and FF, and ended
-**SIGNOFF OPEN** with 25 checks passing: everything that fails stands in
-`signoff/pending`. Routing, DRC, LVS, the port buffers and the static drop
-now pass. What stays open is timing (setup -10.2 ps at SS, hold -3.7 ps at
-FF and -34.8 ps in `shift`), 52 slew misses, clock-pin slew at TT and the
-`scan_in` budget in `func`. The layout was built with the timing ECO off;
-the ECO run E1 on the same route repaired hold and most slew misses, but
-its incremental route ended at 752 violations, so it is not the layout
-judged here.
+with `--record`) judged R8's converged route in the `func` and `shift`
+modes at SS, TT and FF and ended **SIGNOFF OPEN** with 25 checks passing.
+Its misses, timing, slew and clock-pin slew, stand in `signoff/pending`
+with their causes. The flow has since been changed at each cause (run
+records C1 and R9): the flow's own timing now agrees with sign-off's
+within 1 ps on the same layout, the constraints time the data copies' scan
+paths and give `scan_in` its budget, and the outline is frozen. The layout
+that this flow builds (R9) routes globally without overflow, but its
+global route read -40.1 ps of setup on bank 7's read path, and it has not
+been taken to a sign-off run yet.
 
 ## Targets and results
 
@@ -53,7 +53,10 @@ per SRAM: those figures are estimates.
 | Router violations | none | 0 after pass 7 | R8 | 5c1763a |
 | DRC (kit deck, 77 of 384 windows) | no marker | pass | S2a `drc` | 5c1763a |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | S2a `lvs` | 5c1763a |
-| Start utilization, aspect | 52%, 3:2 | 52.0%, 1.496 (233.4 x 156.1 um) | R5 | e876e20 |
+| Outline, frozen at RTL freeze | die at most 37,300 um2 | 37,276.9 um2 (235.602 x 158.220 um), set as figures in `flow/settings.tcl` | S2 `size` figure; R9 floorplan | 2240212; 307af6f |
+| Start utilization, aspect | 52%, 3:2 | 52.0%, 1.496 (233.4 x 156.1 um) | R5; R9 floorplan | e876e20; 307af6f |
+| `scan_in` func budget | above zero | 471 ps; `sdc` 21 of 21 items pass | `signoff --early` in the CI trial of 20dfd68 | 20dfd68 |
+| Flow timing against sign-off, same layout | agree within a few ps | within 0.5 ps (setup, SS) and 0.9 ps (FF); was 14.6 ps | C1 on S2a's layout | 6ee2d31 |
 | Keep-out, northeast | height/5, on grid | 31.86 um (118 rows), empty, cut out of the abstract | own `check-floorplan` on S2a's layout, `flow/views.tcl` | 5c1763a |
 | Global route overflow after the tree | none | 0 on every layer | R8 | 5c1763a |
 | SLVT share | at most 25% | 0.00% (own check on S2a's DEF) | `make own-checks` on S2a's layout | 5c1763a |
@@ -61,7 +64,7 @@ per SRAM: those figures are estimates.
 | Own checks caught when planted (`[[fault]]`) | 4 of 4 | 4 of 4 | S2a `faults` | 5c1763a |
 
 The run records in `runs/` give the tool lines behind each figure
-(`runs/runs.csv` is the table; `runs/s2_signoff.rst`, `runs/s2a_signoff.rst`, `runs/e1_eco.rst`, `runs/r8_detailed_route.rst`,
+(`runs/runs.csv` is the table; `runs/c1_correlation.rst`, `runs/r9_closure_layout.rst`, `runs/s2_signoff.rst`, `runs/s2a_signoff.rst`, `runs/e1_eco.rst`, `runs/r8_detailed_route.rst`,
 `runs/i1_feed_points.rst` and `runs/s1_signoff.rst` the recent runs).
 
 ## Status
@@ -69,51 +72,52 @@ The run records in `runs/` give the tool lines behind each figure
 Closed:
 - the specification (`doc/interface.rst`), the plan with its floorplan,
   clocking, levels, timing exceptions and RTL freeze (`doc/plan.rst`), the
-  review table (`doc/design_review.rst`) and the integration notes
-  (`doc/integration.rst`);
+  review table (`doc/design_review.rst`) and the integration notes for the
+  top-level owner (`doc/integration.rst`, figures of S2a's layout);
 - the full-size RTL of every unit, the reference model and the bench; the
   function checks pass, with coverage in CI;
-- RTL freeze, declared at e876e20 in `doc/plan.rst`: later RTL changes need
-  a reason from a report, a review finding or a failing test, written in
-  the commit;
-- the flow from synthesis to GDS and the hand-off views, by `make`: scan
-  stitched by location into 16 chains with a buffer at each port, one
-  `core_clk` tree with the eight SRAM clock pins among its leaves and a
-  small `hclk` tree, the trunk on double spacing, global route without
-  overflow, a detailed route that converges (R8), fill, GDS, and abstract
-  LEF (keep-out left free), SS and FF Liberty (one session a corner, from
-  an SDC without the driving cell), netlist, SPEF and SDC;
+- RTL freeze, declared at e876e20, and the outline frozen with it (the
+  locked goal `die_area_um2` at most 37,300; the flow sets the die as
+  figures);
+- the flow from synthesis to GDS and the hand-off views, by `make`;
+  `make update-views` copies the abstract LEF, the SS and FF models and the
+  mean clock arrivals into `views/`, and `make check-handoff` reads them as
+  the top will (outline, pin edges and layers, keep-out, port budgets from
+  the models); the views of a signed-off layout are not committed yet;
+- timing correlation (C1): the flow read its SDC before its parasitics, so
+  its port reference register sat 14.6 ps off the routed mean; every stage
+  now reads the SDC after its parasitics, and the flow's ten worst
+  endpoints agree with sign-off's within 1 ps at SS and FF;
+- the `scan_in` func budget (471 ps) and the data copies' exceptions
+  limited to the other clock in `constraints/func.sdc`;
 - routing, DRC, LVS, port buffers and the static drop in the whole
-  sign-off runs S2a and S2; the static drop fed at points every 48 um over the
-  whole block on each rail's strap crossings (`doc/integration.rst`);
+  sign-off runs S2a and S2;
 - the project's own checks: scan shift through all 16 chains, four-state
   reset (RTL and final netlist), SLVT share, floorplan rules; each was seen
   to fail once on a damaged input, and the sign-off run plants those
-  faults again (`[[fault]]` in `signoff/dmas_slice.toml`, 4 of 4 in S2a).
-  `make own-checks` passed on S2a's layout.
+  faults again (4 of 4 in S2a).
 
-Open (each with its figure in `signoff/pending`, except the first and the last):
-- the timing ECO on the routed block (E1): it repaired 128 hold and 23
-  slew nets, but its detailed route stopped once with DRT-1231 on
-  `u_ctrl.status[82]/SE`, took that net's wires off, routed again and
-  ended at 752 violations (521 M1 and 223 M2 spacing, most between the
-  supply rails and trunk nets of the double-spacing rule), after 2 h 1 min.
-  Its timing passes hold in both modes at every corner and leaves 9 slew
-  pins and -6.0 ps of setup (`signoff --only slack,electrical` on E1's
-  layout), but the judged layout stays S2a's, and `make signoff` with the
-  defaults builds E1's;
-- hold -3.7 ps at FF in `func` and -34.8 ps at SS in `shift`, and 52
-  slew pins at SS, in the judged layout, which the ECO's repair removes
-  but whose route it spoils (E1);
-- setup -10.2 ps at SS on the delay stream's input budget, which the ECO's
-  own timing read at +4.4 ps;
-- clock-pin slew of 87.9 ps at TT on 20 pins of holding-register leaf
-  nets whose loads lie 45 um from their buffer, which the tree stage's
-  estimate missed;
-- the `func` budget of the `scan_in` ports: `constraints/func.sdc` gives
-  them a zero delay, and a change there reruns the flow from the
-  floorplan, so it waits for the next full layout together with the
-  `-to` limit on the data copies' exceptions (`doc/plan.rst`);
+Open (each miss with its figure and cause in `signoff/pending`):
+- setup -10.2 ps at SS on the delay stream's port path (S2a): two HB4 hold
+  cells on the shared port net cost 274 ps at SS, and the capture branch
+  sat 58 ps ahead of the reference register; the flow's hold repair now
+  keeps a setup margin;
+- hold -3.7 ps at FF in `func` and -34.8 ps at SS in `shift`, 52 slew pins
+  at SS, 20 clock pins over 60 ps at TT (S2a), each with a fix in the flow
+  (R9) that no sign-off run has judged yet;
+- the closure layout R9 (`runs/r9_closure_layout.rst`): 0 overflow, but
+  -40.1 ps setup and -8.8 ps hold after its global route's incremental
+  reroute, on bank 7's read data, which the crossbar's placement in the
+  middle of the bank row sends about 100 um west and back, and on a hold
+  branch whose leaf net the global route took around the crowded M6 over
+  the banks; its detailed route had not converged when this README was
+  written;
+- the views and figures of a signed-off layout in `views/` and
+  `doc/integration.rst`, the accumulate-loop slack table of the closing run
+  (`scripts/loop_slack.py`; on S2a's layout the worst is +67.0 ps on lane
+  1's 36-bit accumulate, run c0), and release 1.0;
+- `make signoff` stops at `make check-handoff` until `views/` holds a
+  layout's views, since a check that cannot read its input fails;
 - the trunk's double width, which the kit's rules refuse on M4 to M7
   (`doc/plan.rst`); the trunk has double spacing only.
 
@@ -140,7 +144,8 @@ through global placement with `make check-floorplan`, and
 | `make cts`, `make route` | clock tree, global and detailed routing |
 | `make eco` | timing of the extracted routed block, and a repair with incremental routing where it misses the margins |
 | `make final`, `make views` | fill, GDS and layout pictures; hand-off views (abstract LEF, SS and FF Liberty, netlist, SPEF, SDC) |
-| `make own-checks` | scan shift, four-state reset, SLVT share and floorplan checks on the final layout |
+| `make own-checks` | scan shift, four-state reset, SLVT share and floorplan checks on the final layout, and `make check-handoff` |
+| `make update-views`, `make check-handoff` | copy the hand-off views into `views/`; read them as the top level does |
 | `make signoff` | everything to GDS, the own checks and the whole `signoff` run |
 
 `ROUTE_END_ITER=N` stops the detailed router after pass N, and
