@@ -102,5 +102,22 @@ banks is that same traffic.
 Detailed route
 --------------
 
-Started at 05:53 from that global route: not yet finished at the time of
-writing.
+Started at 05:53 from that global route at 14 threads. Violations after
+each pass, as far as it had run by 09:21 (3 h 28 min)::
+
+    29147 9178 8486 1727 782 530 371 316 264 237 173 128 77 30 16 13 8
+
+R8 ended at 0 after pass 7 in 1 h 32 min. This route is slower: 497,457 um
+of wire after pass 9 (R8's final layout 452,580 um), peak 28.7 GB, and its
+last markers are shorts, end-of-line keep-outs and spacing on M2 to M4,
+where the 30 um wire buffers crowd the bank channels. The session ended
+with the router still running, so the timing ECO, the final GDS, the views
+and the sign-off run of this layout were not reached, and nothing about
+its routed timing is claimed here.
+
+Next: the crossbar belongs in the pair channels beside its banks, as the
+plan has it, and the lanes in index order; a placement region for each
+pair's first crossbar level, found by query, would shorten bank 7's read
+path and take traffic off M6 over the middle banks. The hold branch that
+the global route detoured is a grouping buffer fed across a bank; grouping
+should keep a far group on a leaf of its own side of the bank.

@@ -110,8 +110,9 @@ Open (each miss with its figure and cause in `signoff/pending`):
   reroute, on bank 7's read data, which the crossbar's placement in the
   middle of the bank row sends about 100 um west and back, and on a hold
   branch whose leaf net the global route took around the crowded M6 over
-  the banks; its detailed route had not converged when this README was
-  written;
+  the banks; its detailed route was at 8 violations after pass 16
+  (3 h 28 min) when the session ended, so its ECO, GDS and sign-off were
+  not reached;
 - the views and figures of a signed-off layout in `views/` and
   `doc/integration.rst`, the accumulate-loop slack table of the closing run
   (`scripts/loop_slack.py`; on S2a's layout the worst is +67.0 ps on lane
