@@ -29,7 +29,7 @@ step start
 # Repair skips a net under case analysis, so test_mode is freed for it.
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design {*}[wire_length_args]
 detailed_placement
 set_case_analysis 0 [get_ports test_mode]
 step "scan net repair"
@@ -162,6 +162,29 @@ foreach bank $banks {
 # BUFx12 at x = 88 um with five of its six loads at x = 41 to 45 um).
 # Only gated branches are treated, because the balance below evens them out
 # at their gates, while the ungated tree has no such handle.
+# Loads cut into runs along one axis (index 1 for x, 2 for y), no run
+# wider than 20 um. Cut first in x, then each column in y, so a group is a
+# box of at most 20 x 20 um: run R9 grouped in x only, and a group of
+# holding registers spread over the rows on both sides of a bank took its
+# split buffer's wire across the bank (59 fF, 245 ps late at SS).
+proc span_groups {loads axis} {
+  global dbu
+  set groups {}
+  set group {}
+  set first ""
+  foreach load [lsort -integer -index $axis $loads] {
+    set at [lindex $load $axis]
+    if {[llength $group] && $at - $first > 20 * $dbu} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} { set first $at }
+    lappend group $load
+  }
+  if {[llength $group]} { lappend groups $group }
+  return $groups
+}
+
 proc load_groups {net} {
   global dbu
   set driver ""
@@ -173,19 +196,9 @@ proc load_groups {net} {
   }
   if {$driver eq ""} { return {} }
   set groups {}
-  set group {}
-  set last ""
-  set first ""
-  foreach load [lsort -integer -index 1 $loads] {
-    if {$last ne "" && ([lindex $load 1] - $last > 20 * $dbu || [lindex $load 1] - $first > 20 * $dbu)} {
-      lappend groups $group
-      set group {}
-    }
-    if {![llength $group]} { set first [lindex $load 1] }
-    lappend group $load
-    set last [lindex $load 1]
+  foreach column [span_groups $loads 1] {
+    lappend groups {*}[span_groups $column 2]
   }
-  lappend groups $group
   set centres {}
   set far 0
   foreach group $groups {
@@ -327,7 +340,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length $max_wire_length
+repair_design {*}[wire_length_args]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

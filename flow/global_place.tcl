@@ -32,7 +32,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 step "global placement"
 
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design {*}[wire_length_args]
 step "repair_design"
 
 detailed_placement

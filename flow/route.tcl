@@ -120,6 +120,29 @@ if {$route_step eq "global"} {
   check_macros
   step "repair_timing"
 
+  # Repair reads the nets it changed on placement estimates until they are
+  # routed again, and run R9 read +15.3 ps of setup before the incremental
+  # route and -40.1 ps after it. So the repair runs again on the rerouted
+  # nets, up to three rounds, until both corners are within the margins.
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    # In the SDC's unit, ps
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "Route: after round %d of repair and reroute, setup %.1f ps, hold %.1f ps" \
+      [expr {$round - 1}] $setup $hold]
+    if {$setup >= $setup_margin && $hold >= $hold_margin} break
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70
+    set_dont_use $delay_cells
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/congestion_repair_round$round.rpt
+    check_placement -verbose
+    step "repair and reroute, round $round"
+  }
+
   estimate_parasitics -global_routing
   report_corners $out/global_timing.rpt
   tee -file $out/global_area.rpt report_design_area

@@ -84,8 +84,16 @@ set place_density 0.62
 # Longest wire without a repeater, in um. The crossbar's select and output
 # nets cross the lane band from the bank row, and an OR4x1 driving a lane
 # register 48 um away reached 0.454 ns of slew at SS once routed (run S2a),
-# a net that the slew estimate of every repair let through.
-set max_wire_length 30
+# a net that the slew estimate of every repair let through. A bound of
+# 30 um (run R9) put 5,264 repeaters on 2,556 nets, strung chains of up to
+# 12 on the bank-to-lane wires and kept detailed routing busy for 3 h 28 min
+# without converging; 45 um still catches the 48 um net. MAX_WIRE_LENGTH
+# sets another bound for a trial run in its own FLOW_DIR; 0 sets none.
+set max_wire_length [expr {[info exists ::env(MAX_WIRE_LENGTH)] ? $::env(MAX_WIRE_LENGTH) : 45}]
+proc wire_length_args {} {
+  global max_wire_length
+  expr {$max_wire_length > 0 ? [list -max_wire_length $max_wire_length] : {}}
+}
 
 # Global route
 set layer_adjustment 0.25
