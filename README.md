@@ -18,10 +18,13 @@ Its misses, timing, slew and clock-pin slew, stand in `signoff/pending`
 with their causes. The flow has since been changed at each cause (run
 records C1 and R9): the flow's own timing now agrees with sign-off's
 within 1 ps on the same layout, the constraints time the data copies' scan
-paths and give `scan_in` its budget, and the outline is frozen. The layout
-that this flow builds (R9) routes globally without overflow, but its
-global route read -40.1 ps of setup on bank 7's read path, and it has not
-been taken to a sign-off run yet.
+paths and give `scan_in` its budget, and the outline is frozen. R9's layout
+routed globally without overflow but read -40.1 ps of setup on bank 7's
+read path after its incremental reroute. The flow of R10 (commit e13ec8d:
+a 45 um wire bound, clock-load groups boxed at 20 x 20 um, repair repeated
+on the rerouted nets) meets its margins at global route, +15.3 ps setup
+and +12.0 ps hold with 0 overflow (estimates, `runs/r10_global_route.rst`),
+and has not been detail-routed or taken to a sign-off run yet.
 
 ## Targets and results
 
@@ -64,7 +67,7 @@ per SRAM: those figures are estimates.
 | Own checks caught when planted (`[[fault]]`) | 4 of 4 | 4 of 4 | S2a `faults` | 5c1763a |
 
 The run records in `runs/` give the tool lines behind each figure
-(`runs/runs.csv` is the table; `runs/c1_correlation.rst`, `runs/r9_closure_layout.rst`, `runs/s2_signoff.rst`, `runs/s2a_signoff.rst`, `runs/e1_eco.rst`, `runs/r8_detailed_route.rst`,
+(`runs/runs.csv` is the table; `runs/r10_global_route.rst`, `runs/c1_correlation.rst`, `runs/r9_closure_layout.rst`, `runs/s2_signoff.rst`, `runs/s2a_signoff.rst`, `runs/e1_eco.rst`, `runs/r8_detailed_route.rst`,
 `runs/i1_feed_points.rst` and `runs/s1_signoff.rst` the recent runs).
 
 ## Status
@@ -113,6 +116,10 @@ Open (each miss with its figure and cause in `signoff/pending`):
   the banks; its detailed route was at 8 violations after pass 16
   (3 h 28 min) when the session ended, so its ECO, GDS and sign-off were
   not reached;
+- the flow of R10 (`runs/r10_global_route.rst`) meets both margins at
+  global route with 0 overflow (+15.3 / +12.0 ps, estimates); its detailed
+  route, ECO, GDS and sign-off run are the next step, and the crossbar's
+  placement in the middle of the bank row is unchanged in it;
 - the views and figures of a signed-off layout in `views/` and
   `doc/integration.rst`, the accumulate-loop slack table of the closing run
   (`scripts/loop_slack.py`; on S2a's layout the worst is +67.0 ps on lane
