@@ -62,6 +62,17 @@ the flow stops it before detailed routing, as designed. Run A routes
 globally without overflow and meets both margins after the second round of
 repair: it is the layout to detail-route next.
 
+Placement by unit
+-----------------
+
+``runs/r10_units.png`` is ``flow/unit_picture.tcl`` on run A's global-route
+database. As in R9, the crossbar (10,345 cells with its repeaters, against
+14,002 in R9) gathers above the middle of the bank row (centre x = 100.9 um,
+y = 74.1 um), and the lanes do not lie in index order from west to east (by
+centre x: 4, 0, 1, 5, 7, 3, 6, 2).
+
+.. image:: r10_units.png
+
 What was not done
 -----------------
 
