@@ -24,8 +24,10 @@ source $platform_dir/liberty_suppressions.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $sram_lef
-define_corners SS FF
-foreach corner {SS FF} {
+# The repair also reads TT, where sign-off holds clock pins to 60 ps
+set corners [expr {$eco_step eq "repair" ? {SS FF TT} : {SS FF}}]
+define_corners {*}$corners
+foreach corner $corners {
   foreach lib [liberty_files $corner] { read_liberty -corner $corner $lib }
 }
 
@@ -54,6 +56,7 @@ read_db $route_odb
 set_parasitics
 foreach pattern $dont_use_cells { set_dont_use [get_lib_cells -quiet */$pattern] }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 step start
 
 # Parasitics ahead of the SDC, because the SDC picks the register at the
@@ -65,7 +68,7 @@ if {$eco_step eq "extract"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out/route.spef
 }
-foreach corner {SS FF} { read_spef -corner $corner $out/route.spef }
+foreach corner $corners { read_spef -corner $corner $out/route.spef }
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 # Shift paths get hold repair too, as in the earlier stages
@@ -99,6 +102,203 @@ if {$eco_step eq "extract"} {
   exit
 }
 
+# Slew on the extracted parasitics. repair_design sizes each net from its
+# own wire estimate, which on the routed block reads less than the
+# extraction: on the route of run R11 it found 21 pins within 10% of their
+# limit and changed none, and 10 of them stayed over the limit at SS (worst
+# 415.5 ps against 320 ps: an OR4x1 of the crossbar driving 37 um of wire,
+# 28 fF extracted, to a lane repeater). Each net with a pin within 10% of
+# its limit on the extracted parasitics gets a buffer on the straight line
+# beside its driver, or halfway to those pins on a wire over 60 um where
+# no bank or halo lies there; a clock net gets a clock buffer.
+proc slew_near_limit {} {
+  set limit_scale 0.9
+  # The SDC's limit on the design, at 90% of the Liberty limit of the SS
+  # corner (320 ps on every cell pin), finds the pins within the margin
+  set_max_transition [expr {$limit_scale * 320}] [current_design]
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  # A limit far above Liberty's hands the check back to Liberty
+  set_max_transition 1e9 [current_design]
+  set pins {}
+  foreach {match name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+    lappend pins $name
+  }
+  return $pins
+}
+
+proc pin_xy {pin} {
+  set db_pin [sta::sta_to_db_pin $pin]
+  lassign [$db_pin getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$db_pin getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc inside_macro {x y} {
+  global block bank_halo_x bank_halo_y
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $bank_halo_x * $dbu && $x < [$box xMax] + $bank_halo_x * $dbu
+        && $y > [$box yMin] - $bank_halo_y * $dbu && $y < [$box yMax] + $bank_halo_y * $dbu} { return 1 }
+  }
+  return 0
+}
+
+proc repair_extracted_slew {} {
+  global block clock_buffer_cell data_buffer_cell
+  set names [slew_near_limit]
+  puts "ECO: [llength $names] pins within 10% of the slew limit on the extracted parasitics"
+  set loads [dict create]
+  foreach name $names {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      puts "ECO: slew at $name, not a cell pin, left to the report"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if {[get_property $pin direction] eq "output"} {
+      foreach load [get_pins -of_objects $net -filter "direction==input"] { dict lappend loads $net_name [get_full_name $load] }
+    } else {
+      dict lappend loads $net_name $name
+    }
+  }
+  set count 0
+  dict for {net_name pin_names} $loads {
+    set pin_names [lsort -unique $pin_names]
+    set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "ECO: slew on $net_name, which no single cell drives, left to the report"
+      continue
+    }
+    lassign [pin_xy $driver] x0 y0
+    set sx 0
+    set sy 0
+    foreach name $pin_names {
+      lassign [pin_xy [get_pins [string map {[ \\[ ] \\]} $name]]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set x1 [expr {$sx / [llength $pin_names]}]
+    set y1 [expr {$sy / [llength $pin_names]}]
+    # Up to 60 um the buffer goes beside the driver, and its strength
+    # carries the whole wire; a longer wire is split halfway
+    set dbu [$block getDbUnitsPerMicron]
+    set fractions [expr {hypot($x1 - $x0, $y1 - $y0) > 60 * $dbu ? {0.5 0.4 0.6 0.3 0.7 0.2 0.8} : {}}]
+    set spot ""
+    foreach fraction $fractions {
+      set x [expr {round($x0 + $fraction * ($x1 - $x0))}]
+      set y [expr {round($y0 + $fraction * ($y1 - $y0))}]
+      if {![inside_macro $x $y]} { set spot [list $x $y]; break }
+    }
+    if {$spot eq ""} { set spot [list $x0 $y0] }
+    set db_net [sta::sta_to_db_net $net]
+    set cell [expr {[$db_net getSigType] eq "CLOCK" ? $clock_buffer_cell : $data_buffer_cell}]
+    lassign $spot x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    insert_buffer -buffer_cell $cell -net $net_name -load_pins [lmap name $pin_names { get_pins [string map {[ \\[ ] \\]} $name] }] \
+      -location $location -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    puts [format "ECO: %s buffers %d of %s's loads at (%.2f, %.2f), driver %s" \
+      $cell [llength $pin_names] $net_name {*}$location [get_full_name $driver]]
+    incr count
+  }
+  puts "ECO: $count slew buffers on the extracted parasitics"
+}
+# Clock-pin slew at TT, which sign-off holds to 60 ps. The tree builder's
+# leaf clusters are bounded at 40 um on its own estimate, and on R11's
+# route one leaf net of the register tree spanned 53 um (88 to 141 um in x)
+# with 24 flops: its four far flops read 98 ps at TT once extracted, five
+# more 55 to 60 ps. The loads of each leaf net with a clock pin over 54 ps
+# at TT are grouped by position (20 um boxes, as at the tree stage), and
+# every such group but the one nearest the driver gets a clock buffer at
+# its centre.
+proc clock_pins_near_limit {} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    # slew_max is the worst of the corners, SS the slowest of them
+    if {[get_property $pin slew_max] <= 54} continue
+    tee -quiet -variable text [list report_slews -scenes TT $pin]
+    if {![regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $text -> rise fall]} {
+      error "ECO: unread slew report of [get_full_name $pin]: $text"
+    }
+    if {max($rise, $fall) > 54} { lappend over $pin }
+  }
+  return $over
+}
+
+proc span_groups {loads axis} {
+  global dbu
+  set groups {}
+  set group {}
+  set first ""
+  foreach load [lsort -integer -index $axis $loads] {
+    set at [lindex $load $axis]
+    if {[llength $group] && $at - $first > 20 * $dbu} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} { set first $at }
+    lappend group $load
+  }
+  if {[llength $group]} { lappend groups $group }
+  return $groups
+}
+
+proc repair_clock_pin_slew {} {
+  global dbu clock_buffer_cell
+  set over [clock_pins_near_limit]
+  puts "ECO: [llength $over] clock pins over 54 ps at TT on the extracted parasitics"
+  set flagged [dict create]
+  foreach pin $over { dict set flagged [get_full_name $pin] 1 }
+  set nets [lsort -unique [lmap pin $over { get_full_name [get_nets -of_objects $pin] }]]
+  set count 0
+  foreach net_name $nets {
+    set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    lassign [pin_xy $driver] x0 y0
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      lassign [pin_xy $load] x y
+      lappend loads [list $load $x $y]
+    }
+    set groups {}
+    foreach column [span_groups $loads 1] { lappend groups {*}[span_groups $column 2] }
+    set nearest ""
+    set best ""
+    set marked {}
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$best eq "" || $distance < $best} { set best $distance; set nearest $group }
+      set hit 0
+      foreach load $group { if {[dict exists $flagged [get_full_name [lindex $load 0]]]} { set hit 1 } }
+      if {$hit} { lappend marked [list $group $x $y] }
+    }
+    foreach item $marked {
+      lassign $item group x y
+      if {$group eq $nearest} {
+        puts "ECO: clock net $net_name keeps its group of [llength $group] nearest the driver"
+        continue
+      }
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      insert_buffer -buffer_cell $clock_buffer_cell -load_pins [lmap load $group {lindex $load 0}] \
+        -location $location -buffer_name eco_clock -net_name eco_clock_net
+      puts [format "ECO: %s drives %d loads of %s at (%.2f, %.2f)" $clock_buffer_cell [llength $group] $net_name {*}$location]
+      incr count
+    }
+  }
+  puts "ECO: $count clock buffers for clock-pin slew"
+}
+set clock_buffer_cell BUFx12_ASAP7_75t_L
+set data_buffer_cell BUFx4f_ASAP7_75t_L
+
 # Repair on the extracted parasitics
 set kept {}
 foreach inst [$block getInsts] {
@@ -116,6 +316,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
+repair_extracted_slew
+repair_clock_pin_slew
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
 set delay_cells [get_lib_cells */HB4xp67*]
 unset_dont_use $delay_cells
