@@ -346,6 +346,19 @@ foreach net $touched {
 }
 puts "ECO: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+# The detailed router, started on the routed block with only those nets
+# unwired, never converged here: it stopped at 752 markers after pass 64
+# in run E1 and at 320 in run R11, almost all M1 and M2 spacing between the
+# supply rails and clock nets that it had routed clean from guides alone.
+# So every signal net loses its wires and keeps its guide, and the router
+# takes the block again as in the route stage, where R11 ended clean.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unwired }
+}
+puts "ECO: $unwired nets unwired, their guides kept, for the detailed router"
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : ""}]
 # The router can stop with DRT-1231 (a pin without an access point) on a net
