@@ -87,6 +87,20 @@ input_ns = [0.0, 1.5]
 sources.VDD = [["M9", 30.28, 30.28], ["M9", 30.28, 78.28], ["M9", 30.28, 126.28], ["M9", 78.28, 30.28], ["M9", 78.28, 78.28], ["M9", 78.28, 126.28], ["M9", 126.28, 30.28], ["M9", 126.28, 78.28], ["M9", 126.28, 126.28], ["M9", 174.28, 30.28], ["M9", 174.28, 78.28], ["M9", 174.28, 126.28], ["M9", 222.28, 30.28], ["M9", 222.28, 78.28]]
 sources.VSS = [["M9", 27.08, 27.08], ["M9", 27.08, 75.08], ["M9", 27.08, 123.08], ["M9", 75.08, 27.08], ["M9", 75.08, 75.08], ["M9", 75.08, 123.08], ["M9", 123.08, 27.08], ["M9", 123.08, 75.08], ["M9", 123.08, 123.08], ["M9", 171.08, 27.08], ["M9", 171.08, 75.08], ["M9", 171.08, 123.08], ["M9", 219.08, 27.08], ["M9", 219.08, 75.08]]
 
+# The hand-off views committed for the top level, which the run checks
+# against the ones just built by make views
+[[rebuilt]]
+committed = "views/dmas_slice.lef"
+built = "build/flow/views/dmas_slice.lef"
+
+[[rebuilt]]
+committed = "views/dmas_slice_SS.lib"
+built = "build/flow/views/dmas_slice_SS.lib"
+
+[[rebuilt]]
+committed = "views/dmas_slice_FF.lib"
+built = "build/flow/views/dmas_slice_FF.lib"
+
 # The project's own checks, each planted with a fault it must catch
 [[fault]]
 name = "bank_orientation"
@@ -111,3 +125,9 @@ name = "chain_order"
 build = "sed -i '2{h;d};3{G}' build/flow/stitch/scan_chains.txt"
 command = "python3 scripts/scan_shift_sim.py --chains build/flow/stitch/scan_chains.txt --odb build/flow/final/final.odb"
 says = "SCAN SHIFT FAIL"
+
+[[fault]]
+name = "pin_in_keepout"
+build = "sed -i '/^  PIN pix_valid/,/^  END pix_valid/s/RECT .*/RECT  235.102 127.056 235.602 127.088 ;/' views/dmas_slice.lef"
+command = "make check-handoff"
+says = "FAIL keep-out"
