@@ -8,10 +8,11 @@ mean clock arrival at each corner, netlist, SPEF and both SDCs). ``make
 update-views`` copies the LEF, models and arrivals into ``views/``, which
 ``make check-handoff`` reads as the top will.
 
-The figures come from the layout of run S2a (run R8's converged route with
-the timing ECO off), which the sign-off runs S2a and S2 judged. It is not
-signed off, and the views and figures of the signed-off layout will replace
-these. Figures that rest on the typical-only SRAM view or on the stated SRAM
+The figures come from the layout of run R11 (flow of commit 532b847),
+which the whole sign-off run R11 judged: SIGNOFF PASS with an empty
+pending list. The committed views in ``views/`` are that layout's, and
+sign-off's ``rebuilt`` check found them equal to freshly built ones.
+Figures that rest on the typical-only SRAM view or on the stated SRAM
 power are marked as estimates.
 
 Outline and keep-out
@@ -70,24 +71,24 @@ uncertainty (28 ps on ``core_clk``, 100 ps on ``hclk``), hold against 8 ps
 and 10 fF on the outputs. Each port is a flop or a skid buffer at the pin,
 so no port path goes through a bank and these figures are not estimates.
 
-.. table:: Worst port slack in ps, from the models of run S2a's layout, to be
-   replaced by those of the signed-off layout
+.. table:: Worst port slack in ps, from the committed models of run R11's
+   layout (``make check-handoff``)
 
    ================  ======  ========  =======  ========  =======
    Ports             Budget  SS setup  SS hold  FF setup  FF hold
    ================  ======  ========  =======  ========  =======
-   Echo inputs       376 ps  142.7     125.0    336.3     52.1
-   ``echo_ready``    376 ps  307.3     200.9    412.7     114.2
-   Delay inputs      471 ps  35.7      142.2    248.5     57.6
-   ``dly_ready``     471 ps  246.6     166.7    347.3     85.4
-   ``pix_ready``     518 ps  61.8      180.5    215.3     74.7
-   Pixel outputs     518 ps  116.8     129.3    248.4     65.9
-   AHB-Lite inputs   1.5 ns  1,206.0   57.6     1,459.8   24.8
-   AHB-Lite outputs  1.5 ns  1,562.3   112.9    1,647.9   58.6
+   Echo inputs       376 ps  120.8     102.1    340.5     42.3
+   ``echo_ready``    376 ps  276.2     233.4    397.7     129.3
+   Delay inputs      471 ps  81.2      94.3     263.7     40.3
+   ``dly_ready``     471 ps  218.3     194.5    334.7     97.8
+   ``pix_ready``     518 ps  100.2     144.8    230.5     57.9
+   Pixel outputs     518 ps  65.8      142.2    226.2     67.3
+   AHB-Lite inputs   1.5 ns  1,228.8   58.1     1,469.4   21.5
+   AHB-Lite outputs  1.5 ns  1,529.9   136.9    1,634.3   67.7
    ================  ======  ========  =======  ========  =======
 
-The tightest are ``dly_data[120]`` (setup at SS) and ``ahb_haddr[4]`` (hold
-at FF). The AHB-Lite inputs include ``hresetn``. ``ahb_htrans[0]`` and
+The tightest are ``pix_valid`` (setup at SS) and ``ahb_hwdata[2]`` (hold at
+FF). The AHB-Lite inputs include ``hresetn``. ``ahb_htrans[0]`` and
 ``ahb_hwdata[31:12]`` are not read and ``ahb_hrdata[31:24]`` read 0, so they
 have no arcs. ``core_rst_n`` only enters the reset synchronizer.
 
@@ -106,31 +107,39 @@ budgets hang on the mean register arrival, which ``make views`` writes in
 The top must balance its tree to that figure, so that a top register on a
 port path sees the clock at the clock pin of the slice plus the mean arrival.
 
-.. table:: Register clock arrival in ps, run S2a's layout (mean from the
-   sign-off report, model paths as rise values)
+.. table:: Register clock arrival in ps, run R11's layout (mean from the
+   committed arrival files, model paths as rise values)
 
    ============  ======  ============  =========  =========  =============
    Clock         Corner  Mean arrival  Model min  Model max  Stock balance
    ============  ======  ============  =========  =========  =============
-   ``core_clk``  SS      339.4         281.8      424.0      440.2
-   ``core_clk``  FF      203.3         169.3      282.4      292.3
-   ``hclk``      SS      130.8         99.9       133.7      140.8
-   ``hclk``      FF      79.1          65.8       85.0       86.5
+   ``core_clk``  SS      325.4         289.6      429.6      447.5
+   ``core_clk``  FF      201.7         173.6      292.6      304.8
+   ``hclk``      SS      104.8         97.4       130.9      138.0
+   ``hclk``      FF      68.3          63.8       82.9       84.2
    ============  ======  ============  =========  =========  =============
+
+The arrival files, like the models, are written without the driving cell
+of the constraints. Sign-off, which keeps that cell on the clock ports,
+reads the mean ``core_clk`` arrival as 349.5 ps at SS and 211.0 ps at FF,
+and ``hclk`` as 126.3 and 76.4 ps (run R11).
 
 A stock tree builder balances to the model instead. OpenROAD's clock tree
 synthesis takes the insertion delay of a macro clock pin as the mean of the
 rise and fall ``max_clock_tree_path`` (the last column). Its tree then
-clocks the registers of the slice about 101 ps early at SS and 89 ps early
-at FF against those of the top, and S2a's views miss four port checks:
+clocks the registers of the slice about 122 ps early at SS and 103 ps early
+at FF against those of the top. Taking the port slack at the mean less that
+offset (a shift of the figures above, not a separate timing run), R11's
+views would miss five port checks:
 
 =================  =====  ======  ==================  ===================
 Port               Check  Corner  Slack at mean (ps)  Slack at stock (ps)
 =================  =====  ======  ==================  ===================
-``dly_data[120]``  setup  SS      35.7                -65.0
-``pix_ready``      setup  SS      61.8                -39.0
-``pix_data[55]``   hold   FF      65.9                -23.1
-``dly_ready``      hold   FF      85.4                -3.6
+``dly_data[80]``   setup  SS      81.2                -40.9
+``pix_ready``      setup  SS      100.2               -21.9
+``echo_valid``     setup  SS      120.8               -1.3
+``pix_data[55]``   hold   FF      67.3                -35.8
+``dly_ready``      hold   FF      97.8                -5.3
 =================  =====  ======  ==================  ===================
 
 The top should give its tree builder the mean arrival as the insertion
@@ -164,15 +173,19 @@ the drops of the levels add. The slice takes the share below, and the rest
 is left for the package, bumps and grid of the top. The figures take the
 SRAMs at their stated 3 mW each, so the shares are estimates too.
 
-.. table:: Static drop and workload power of one slice, run S2a's layout
+.. table:: Static drop and workload power of one slice, run R11's layout
 
    ====================  =====  ===================  ================  =======
    Figure                Limit  Slice                Left for the top  Run
    ====================  =====  ===================  ================  =======
-   Static drop, VDD      3%     1.93% (estimate)     1.07%             S2a, S2
-   Static drop, VSS      3%     2.15% (estimate)     0.85%             S2a, S2
-   Power at TT                  78.08 mW (estimate)                    S2
+   Static drop, VDD      3%     1.94% (estimate)     1.06%             R11
+   Static drop, VSS      3%     2.22% (estimate)     0.78%             R11
+   Power at TT                  79.48 mW (estimate)                    R11
    ====================  =====  ===================  ================  =======
+
+The worst drop lies at bank 2's clock buffer (VDD, 13.6 mV) and at a leaf
+clock buffer at (139.8, 98.3) um (VSS, 15.5 mV). Of the power, the banks
+take 48.3 mW at their stated figure and the clock tree 5.4 mW.
 
 Scan
 ----
@@ -182,7 +195,7 @@ placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 14 hold only ``core_clk`` flops and chain 15 only ``hclk`` flops, so no
 chain crosses a clock domain. The scan flops (SDFH) have only an inverted
 output, so a chain of odd length returns its input inverted. The lengths,
-8,358 flops in all, are from the stitch of run R9.
+8,358 flops in all, are from the stitch of run R11.
 
 =================================  ============  =====
 Chains                             Clock         Flops
