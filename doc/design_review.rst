@@ -78,6 +78,9 @@ flow run in ``runs/`` that covers the finding.
        Run R8, with the trunk at the default width: global route with no
        overflow and a detailed route that converged to 0 violations after
        pass 7.
+       Run R11, the signed-off layout: global route with no overflow,
+       detailed route at 0 violations after pass 11, and sign-off's
+       routing check passing.
    * - 7
      - A rule that sized the lane count to 50,000 cells could pick 7 lanes,
        giving 8 pixels per 83.6 cycles. Pixel numbering skipped pixels at 6
