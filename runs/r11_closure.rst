@@ -131,6 +131,13 @@ Own-check faults        4 of 4                                 5 of 5 (``pin_in_
                                                                added)
 ======================  =====================================  ==========================
 
+The release bars were tried on the same build, not as the release:
+``signoff run signoff/dmas_slice.toml --release -j 12 --out
+build/signoff_release_trial`` at commit bbafb82 ended **SIGNOFF PASS**,
+31 checks passing, the record check among them (17 of 17 figures within
+2% of ``runs/signoff.csv``). Release 1.0 still wants ``make signoff`` from
+a clean checkout.
+
 Own checks on the same layout (``make own-checks``): scan shift through
 all 16 chains (8,358 flops), four-state reset on the RTL and the final
 netlist, SLVT share 0.00% (limit 25%), the floorplan rules and the

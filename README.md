@@ -112,7 +112,9 @@ Closed:
   run plants those faults again (5 of 5 in R11).
 
 Open:
-- release 1.0: `make signoff` from a clean checkout (about 3 h: 1 h to the
+- release 1.0: the release bars, tried on R11's build (`signoff run
+  --release`, not the release), passed with 31 checks including `record`;
+  `make signoff` from a clean checkout (about 3 h: 1 h to the
   global route, 1 h of detailed routing, 45 min of ECO routing, 15 min of
   sign-off) has not been run on this commit; its verdict and figures are
   to be compared with this README before the release is marked and
