@@ -24,8 +24,8 @@ source $platform_dir/liberty_suppressions.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $sram_lef
-# The repair also reads TT, where sign-off holds clock pins to 60 ps
-set corners [expr {$eco_step eq "repair" ? {SS FF TT} : {SS FF}}]
+# TT too, where sign-off holds clock pins to 60 ps
+set corners {SS FF TT}
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib [liberty_files $corner] { read_liberty -corner $corner $lib }
@@ -81,6 +81,21 @@ proc worst {kind corner} {
   return [expr {[get_property [lindex $path 0] slack] * 1.0}]
 }
 
+# Register clock pins over 54 ps at TT, 90% of sign-off's 60 ps
+proc clock_pins_near_limit {} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    # slew_max is the worst of the corners, SS the slowest of them
+    if {[get_property $pin slew_max] <= 54} continue
+    tee -quiet -variable text [list report_slews -scenes TT $pin]
+    if {![regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $text -> rise fall]} {
+      error "ECO: unread slew report of [get_full_name $pin]: $text"
+    }
+    if {max($rise, $fall) > 54} { lappend over $pin }
+  }
+  return $over
+}
+
 if {$eco_step eq "extract"} {
   set report $out/timing_before.rpt
   close [open $report w]
@@ -93,10 +108,11 @@ if {$eco_step eq "extract"} {
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
   report_check_types -max_slew -max_capacitance -violators > $out/electrical_before.rpt
-  puts [format "ECO: routed setup %.1f ps at SS, hold %.1f ps, %d slew and %d capacitance violations" \
-    $setup $hold $slews $caps]
+  set clock_pins [llength [clock_pins_near_limit]]
+  puts [format "ECO: routed setup %.1f ps at SS, hold %.1f ps, %d slew and %d capacitance violations, %d clock pins over 54 ps at TT" \
+    $setup $hold $slews $caps $clock_pins]
   set file [open $out/verdict.txt w]
-  puts $file [expr {$setup >= $setup_margin && $hold >= $hold_margin && !$slews && !$caps ? "clean" : "repair"}]
+  puts $file [expr {$setup >= $setup_margin && $hold >= $hold_margin && !$slews && !$caps && !$clock_pins ? "clean" : "repair"}]
   close $file
   step "extraction"
   exit
@@ -218,20 +234,6 @@ proc repair_extracted_slew {} {
 # at TT are grouped by position (20 um boxes, as at the tree stage), and
 # every such group but the one nearest the driver gets a clock buffer at
 # its centre.
-proc clock_pins_near_limit {} {
-  set over {}
-  foreach pin [all_registers -clock_pins] {
-    # slew_max is the worst of the corners, SS the slowest of them
-    if {[get_property $pin slew_max] <= 54} continue
-    tee -quiet -variable text [list report_slews -scenes TT $pin]
-    if {![regexp {\^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)} $text -> rise fall]} {
-      error "ECO: unread slew report of [get_full_name $pin]: $text"
-    }
-    if {max($rise, $fall) > 54} { lappend over $pin }
-  }
-  return $over
-}
-
 proc span_groups {loads axis} {
   global dbu
   set groups {}
