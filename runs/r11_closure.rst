@@ -186,9 +186,16 @@ are the tightest.
 Weaknesses and what was not done
 --------------------------------
 
-- The ECO's verdict reads SS and FF only. A routed layout with every data
-  slew and both timing margins met but a clock pin over 54 ps at TT would
-  pass the ECO unchanged; the clocks check of sign-off would then show it.
+- The ECO's verdict of commit 532b847 read SS and FF only, so a routed
+  layout with every data slew and both margins met but a clock pin over
+  54 ps at TT would have passed it unchanged. From commit b18e84d on, the
+  extraction step reads TT too and counts those pins into the verdict.
+  Run on R11's route it reads "setup 7.6 ps at SS, hold 6.2 ps, 10 slew
+  and 0 capacitance violations, 9 clock pins over 54 ps at TT" (repair),
+  and on R11's ECO'd layout "setup 13.0 ps, hold 6.8 ps, 0 slew and 0
+  capacitance violations, 0 clock pins" (clean), each in a scratch
+  ``FLOW_DIR``. The repair step is unchanged, so a rebuild gives R11's
+  layout again.
 - The ECO unwires the whole block, so its detailed route costs as much as
   the route stage's (43 min here), however small the repair.
 - Hold at FF in ``shift`` is +3.6 ps, on ``core_rst_n`` into the reset

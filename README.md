@@ -119,8 +119,7 @@ Open:
   sign-off) has not been run on this commit; its verdict and figures are
   to be compared with this README before the release is marked and
   `signoff run --release` is run;
-- the ECO's verdict reads SS and FF only, so a clock pin over its TT limit
-  alone would not start a repair; the ECO unwires the whole block, since
+- the ECO unwires the whole block, since
   its incremental route stalled at 320 markers (R11) and 752 (E1) on
   rail-to-clock spacing at pins, a cause inside the router not found;
 - hold at FF in `shift` is +3.6 ps (`core_rst_n` into the reset
