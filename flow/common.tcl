@@ -131,3 +131,27 @@ proc check_grids {} {
   }
   puts "Grid check: VDD and VSS whole"
 }
+
+# Clock loads grouped by position, at the tree stage and in the ECO.
+# Loads cut into runs along one axis (index 1 for x, 2 for y), no run
+# wider than 20 um. Cut first in x, then each column in y, so a group is a
+# box of at most 20 x 20 um: run R9 grouped in x only, and a group of
+# holding registers spread over the rows on both sides of a bank took its
+# split buffer's wire across the bank (59 fF, 245 ps late at SS).
+proc span_groups {loads axis} {
+  global dbu
+  set groups {}
+  set group {}
+  set first ""
+  foreach load [lsort -integer -index $axis $loads] {
+    set at [lindex $load $axis]
+    if {[llength $group] && $at - $first > 20 * $dbu} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} { set first $at }
+    lappend group $load
+  }
+  if {[llength $group]} { lappend groups $group }
+  return $groups
+}

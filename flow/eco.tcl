@@ -226,6 +226,7 @@ proc repair_extracted_slew {} {
   }
   puts "ECO: $count slew buffers on the extracted parasitics"
 }
+
 # Clock-pin slew at TT, which sign-off holds to 60 ps. The tree builder's
 # leaf clusters are bounded at 40 um on its own estimate, and on R11's
 # route one leaf net of the register tree spanned 53 um (88 to 141 um in x)
@@ -234,24 +235,6 @@ proc repair_extracted_slew {} {
 # at TT are grouped by position (20 um boxes, as at the tree stage), and
 # every such group but the one nearest the driver gets a clock buffer at
 # its centre.
-proc span_groups {loads axis} {
-  global dbu
-  set groups {}
-  set group {}
-  set first ""
-  foreach load [lsort -integer -index $axis $loads] {
-    set at [lindex $load $axis]
-    if {[llength $group] && $at - $first > 20 * $dbu} {
-      lappend groups $group
-      set group {}
-    }
-    if {![llength $group]} { set first $at }
-    lappend group $load
-  }
-  if {[llength $group]} { lappend groups $group }
-  return $groups
-}
-
 proc repair_clock_pin_slew {} {
   global dbu clock_buffer_cell
   set over [clock_pins_near_limit]
