@@ -16,7 +16,12 @@ The design is **signed off**: the whole `signoff` run R11 (with
 passing, three not applicable (nothing frozen, no antenna rules in the
 kit, no hardened block inside) and `signoff/pending` empty. The layout
 comes from the flow of commit 532b847 (`make build/flow/route/route.odb`,
-`make eco`, `make views`); its views are committed in `views/`. Figures
+`make eco`, `make views`); its views are committed in `views/`. Two
+later commits touch the flow: b18e84d adds the TT clock pins to the ECO's
+verdict and f58a987 moves a procedure into `flow/common.tcl`; on R11's
+route the ECO of f58a987 still asks for a repair and makes the same 22
+slew buffers and one clock split (run record), but no layout has been
+built with them. Figures
 that rest on the kit's typical-only SRAM view or on the SRAMs' stated
 3 mW (timing through the banks, power, static drop) are estimates. The
 release run (`make signoff` from a clean checkout, then `signoff run
