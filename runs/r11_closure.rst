@@ -194,8 +194,12 @@ Weaknesses and what was not done
   and 0 capacitance violations, 9 clock pins over 54 ps at TT" (repair),
   and on R11's ECO'd layout "setup 13.0 ps, hold 6.8 ps, 0 slew and 0
   capacitance violations, 0 clock pins" (clean), each in a scratch
-  ``FLOW_DIR``. The repair step is unchanged, so a rebuild gives R11's
-  layout again.
+  ``FLOW_DIR``. Commit f58a987 moves ``span_groups`` into
+  ``flow/common.tcl``; its repair step, run on R11's route in a scratch
+  ``FLOW_DIR`` and stopped at the detailed route, made the same 22 slew
+  buffers (42 pins), the same clock split (4 loads of
+  ``clknet_leaf_191_core_clk_regs``) and the same 48 touched nets. No
+  layout has been built from either commit.
 - The ECO unwires the whole block, so its detailed route costs as much as
   the route stage's (43 min here), however small the repair.
 - Hold at FF in ``shift`` is +3.6 ps, on ``core_rst_n`` into the reset
