@@ -12,6 +12,10 @@ The figures come from the layout of run R11 (flow of commit 532b847),
 which the whole sign-off run R11 judged: SIGNOFF PASS with an empty
 pending list. The committed views in ``views/`` are that layout's, and
 sign-off's ``rebuilt`` check found them equal to freshly built ones.
+Release 1.0 (commit 611a70b, run REL1) rebuilt the same layout from a
+clean checkout by ``make signoff`` (the final DEF byte for byte R11's)
+and passed ``signoff run --release``, so every R11 figure below is also
+the release's.
 Figures that rest on the typical-only SRAM view or on the stated SRAM
 power are marked as estimates.
 

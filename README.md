@@ -11,21 +11,28 @@ holds four slices and adds their cross terms at the top.
 
 ![Routed layout, run R11: signed off, DRC and LVS clean](runs/r11_layout.png)
 
-The design is **signed off**: the whole `signoff` run R11 (with
-`--record`) on the closure layout ended **SIGNOFF PASS**, with 30 checks
-passing, three not applicable (nothing frozen, no antenna rules in the
-kit, no hardened block inside) and `signoff/pending` empty. The layout
-comes from the flow of commit 532b847 (`make build/flow/route/route.odb`,
-`make eco`, `make views`); its views are committed in `views/`. Two
-later commits touch the flow: b18e84d adds the TT clock pins to the ECO's
-verdict and f58a987 moves a procedure into `flow/common.tcl`; on R11's
-route the ECO of f58a987 still asks for a repair and makes the same 22
-slew buffers and one clock split (run record), but no layout has been
-built with them. Figures
+The design is **signed off** and **released as 1.0** (commit 611a70b).
+From a clean checkout of that commit, `make signoff` (run REL1: synthesis
+to GDS, ECO, views, own checks and the whole `signoff` run, 2 h 32 min on
+8 and 14 threads) ended **SIGNOFF PASS** with `signoff/pending` empty, and
+`signoff run signoff/dmas_slice.toml --release` on that build ended
+**SIGNOFF PASS** with the release bars: 31 checks passing, three not
+applicable (nothing frozen, no antenna rules in the kit, no hardened
+block inside). The rebuilt layout is run R11's: its final DEF is
+byte for byte the same, and every sign-off figure is equal. Figures
 that rest on the kit's typical-only SRAM view or on the SRAMs' stated
-3 mW (timing through the banks, power, static drop) are estimates. The
-release run (`make signoff` from a clean checkout, then `signoff run
---release`) has not been made yet (see Status).
+3 mW (timing through the banks, power, static drop) are estimates.
+
+## Release 1.0
+
+| Item | |
+|---|---|
+| Commit | 611a70b (the design, flow, constraints, views and sign-off configuration; later commits change documents only) |
+| Build | `make signoff THREADS=8 ROUTE_THREADS=14` from a clean checkout with an empty `build/`: SIGNOFF PASS, own checks pass (`runs/rel1_release.rst`) |
+| Release verdict | `signoff run signoff/dmas_slice.toml --release`: SIGNOFF PASS, 31 checks, `lock` and `record` (17 of 17) among them |
+| Closed | every target of the table below; `signoff/pending` empty |
+| Open | no sign-off item; the weaknesses listed under Status (ECO routes the whole block again, `shift` hold at FF +3.6 ps under the flow's 5 ps margin, 209 of 384 DRC windows not drawn, no crossbar region, trunk at double spacing only) |
+| Hand-off | `views/` (abstract LEF, SS and FF models, arrivals) and `doc/integration.rst` |
 
 ![Placement by unit, run R11](runs/r11_units.png)
 
@@ -35,7 +42,10 @@ Figures come from run R11: the layout of commit 532b847 judged whole by
 `signoff run signoff/dmas_slice.toml --record` at commit d4d898f with
 `signoff/pending` empty (SIGNOFF PASS; `runs/r11_closure.rst`,
 `runs/signoff.csv`), and the own checks (`make own-checks`) on the same
-layout.
+layout. Release run REL1 (`make signoff` from a clean checkout of
+611a70b, then `signoff run --release`; `runs/rel1_release.rst`) rebuilt
+the same layout and measured every figure of this table again, with the
+same values.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -56,7 +66,7 @@ layout.
 | Static IR drop | at most 3% per rail | VDD 1.94%, VSS 2.22% (estimate) | R11 `ir` | 532b847 |
 | Power, workload at TT | recorded | 79.48 mW (estimate: SRAMs at their stated 3 mW) | R11 `power` | 532b847 |
 | Router violations | none | 0 (route after pass 11, ECO route after pass 9) | R11 | 532b847 |
-| DRC (kit deck, 77 of 384 windows) | no marker | pass | R11 `drc` | 532b847 |
+| DRC (kit deck, 77 of 384 windows a draw) | no marker | pass; three more draws (`--seed` 2, 3, 4) pass too, 175 distinct windows of 384 in all | R11 `drc`; REL1 record | 532b847 |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | R11 `lvs` | 532b847 |
 | Outline, frozen at RTL freeze | die at most 37,300 um2 | 37,276.9 um2 (235.602 x 158.220 um), set as figures in `flow/settings.tcl` | R11 `goals` | 532b847 |
 | Start utilization, aspect | 52%, 3:2 | 52.0%, 1.496 (core 233.442 x 156.060 um) | own `check-floorplan` on R11's layout | 532b847 |
@@ -71,7 +81,7 @@ layout.
 | Own checks caught when planted (`[[fault]]`) | 5 of 5 | 5 of 5 | R11 `faults` | d4d898f |
 
 The run records in `runs/` give the tool lines behind each figure
-(`runs/runs.csv` is the table; `runs/r11_closure.rst`, `runs/r10_global_route.rst`,
+(`runs/runs.csv` is the table; `runs/rel1_release.rst`, `runs/r11_closure.rst`, `runs/r10_global_route.rst`,
 `runs/c1_correlation.rst`, `runs/r9_closure_layout.rst`, `runs/s2_signoff.rst`,
 `runs/e1_eco.rst`, `runs/r8_detailed_route.rst` and `runs/i1_feed_points.rst`
 the recent runs).
@@ -111,19 +121,18 @@ Closed:
   are committed in `views/` and pass sign-off's `rebuilt` check, and
   `make check-handoff` (run by `make signoff`) passes on them and fails on
   a pin moved into the keep-out;
+- release 1.0: `make signoff` from a clean checkout of 611a70b and
+  `signoff run --release` both pass (run REL1);
 - the project's own checks: scan shift through all 16 chains, four-state
   reset (RTL and final netlist), SLVT share, floorplan rules, hand-off
   views; each was seen to fail once on a damaged input, and the sign-off
   run plants those faults again (5 of 5 in R11).
 
 Open:
-- release 1.0: the release bars, tried on R11's build (`signoff run
-  --release`, not the release), passed with 31 checks including `record`;
-  `make signoff` from a clean checkout (about 3 h: 1 h to the
-  global route, 1 h of detailed routing, 45 min of ECO routing, 15 min of
-  sign-off) has not been run on this commit; its verdict and figures are
-  to be compared with this README before the release is marked and
-  `signoff run --release` is run;
+- no sign-off item is open; release 1.0 is made (see above). Weaknesses
+  that remain:
+- the sign-off DRC has run on 175 of the die's 384 windows (four draws),
+  the other 209 not;
 - the ECO unwires the whole block, since
   its incremental route stalled at 320 markers (R11) and 752 (E1) on
   rail-to-clock spacing at pins, a cause inside the router not found;
@@ -167,7 +176,9 @@ through global placement with `make check-floorplan`, and
 `ECO_REPAIR=0` passes the routed database on without the timing ECO. S1
 was built with both (`make final ROUTE_END_ITER=0 ECO_REPAIR=0`) and S2a
 with `ECO_REPAIR=0`. On 14 threads the detailed route took 59 min and
-the ECO's route 43 min in R11.
+the ECO's route 43 min in R11; the whole `make signoff` from a clean
+checkout took 2 h 32 min in REL1 (61 min of detailed route, 49 min of ECO
+repair and route, about 10 min of sign-off), with a peak of 34.9 GB.
 
 Set `THREADS` (default 8) to pin the thread count; runs repeat exactly at a
 fixed count. Detailed routing and the ECO's routing run alone and use
