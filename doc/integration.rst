@@ -148,6 +148,14 @@ Port               Check  Corner  Slack at mean (ps)  Slack at stock (ps)
 
 The top should give its tree builder the mean arrival as the insertion
 delay of the macro and check the balance against it once the tree is built.
+
+The smallest hold margins inside the slice are at FF: +6.8 ps in ``func``
+and +3.6 ps in ``shift`` (``core_rst_n`` into the first stage of the
+reset synchronizer, which only the ``shift`` mode times for hold; the
+models, written from the functional constraints, carry a setup arc for
+``core_rst_n`` and no hold arc), run R11 and release run REL1. They were timed on the block alone; a flat timing run at the top
+should confirm them, since a few picoseconds of difference between flat
+and block timing would use up the ``shift`` margin.
 The models carry no OCV derate and were written without the driving cell of
 the constraints, so the top applies its own derate and input drivers.
 
