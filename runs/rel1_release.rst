@@ -96,12 +96,16 @@ DRC draws
 ---------
 
 Sign-off's DRC runs the kit's deck on 77 of the die's 384 windows a draw.
-Three more draws (``signoff run signoff/dmas_slice.toml --only drc --seed
-N -j 4`` with N = 2, 3, 4, each with its own ``--out``) on R11's build,
-whose DEF is the release's, passed with 0 violations each (682, 637 and
-734 s). With the default draw they covered 175 distinct windows of 384,
-counted by window centre from the window files; the other 209 windows
-were not run.
+Fifteen more draws (``signoff run signoff/dmas_slice.toml --only drc
+--seed N -j 4`` with N = 2 to 16, each with its own ``--out``, three at a
+time) on R11's build, whose DEF is the release's, each passed with 0
+violations (637 to 735 s a draw). With the default draw they covered 249
+distinct windows of 384, counted by window centre from the window files;
+the other 135 were not run. The draws do not fall evenly: on a 24 x 16 map
+of the die, 122 of the 156 map cells that no draw reached lie in the
+south half (the bank row, where the SRAMs are black boxes with only their
+pins, the straps and the wires over them), 9 in the keep-out corner and 25
+elsewhere.
 
 Open after the release
 ----------------------
@@ -109,5 +113,6 @@ Open after the release
 - The ECO unwires the whole block (45 min of routing for 24 new cells).
 - Hold at FF in ``shift`` is +3.6 ps on ``core_rst_n`` into the reset
   synchronizer: within the limit, under the flow's 5 ps margin.
-- 209 of the 384 DRC windows have not been run.
+- 135 of the 384 DRC windows have not been run, most of them over the
+  bank row.
 - The crossbar has no placement region; the trunk has double spacing only.

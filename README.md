@@ -31,7 +31,7 @@ that rest on the kit's typical-only SRAM view or on the SRAMs' stated
 | Build | `make signoff THREADS=8 ROUTE_THREADS=14` from a clean checkout with an empty `build/`: SIGNOFF PASS, own checks pass (`runs/rel1_release.rst`) |
 | Release verdict | `signoff run signoff/dmas_slice.toml --release`: SIGNOFF PASS, 31 checks, `lock` and `record` (17 of 17) among them |
 | Closed | every target of the table below; `signoff/pending` empty |
-| Open | no sign-off item; the weaknesses listed under Status (ECO routes the whole block again, `shift` hold at FF +3.6 ps under the flow's 5 ps margin, 209 of 384 DRC windows not drawn, no crossbar region, trunk at double spacing only) |
+| Open | no sign-off item; the weaknesses listed under Status (ECO routes the whole block again, `shift` hold at FF +3.6 ps under the flow's 5 ps margin, 135 of 384 DRC windows not drawn, no crossbar region, trunk at double spacing only) |
 | Hand-off | `views/` (abstract LEF, SS and FF models, arrivals) and `doc/integration.rst` |
 
 ![Placement by unit, run R11](runs/r11_units.png)
@@ -66,7 +66,7 @@ same values.
 | Static IR drop | at most 3% per rail | VDD 1.94%, VSS 2.22% (estimate) | R11 `ir` | 532b847 |
 | Power, workload at TT | recorded | 79.48 mW (estimate: SRAMs at their stated 3 mW) | R11 `power` | 532b847 |
 | Router violations | none | 0 (route after pass 11, ECO route after pass 9) | R11 | 532b847 |
-| DRC (kit deck, 77 of 384 windows a draw) | no marker | pass; three more draws (`--seed` 2, 3, 4) pass too, 175 distinct windows of 384 in all | R11 `drc`; REL1 record | 532b847 |
+| DRC (kit deck, 77 of 384 windows a draw) | no marker | pass; fifteen more draws (`--seed` 2 to 16) pass too, 249 distinct windows of 384 in all | R11 `drc`; REL1 record | 532b847 |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | R11 `lvs` | 532b847 |
 | Outline, frozen at RTL freeze | die at most 37,300 um2 | 37,276.9 um2 (235.602 x 158.220 um), set as figures in `flow/settings.tcl` | R11 `goals` | 532b847 |
 | Start utilization, aspect | 52%, 3:2 | 52.0%, 1.496 (core 233.442 x 156.060 um) | own `check-floorplan` on R11's layout | 532b847 |
@@ -131,8 +131,9 @@ Closed:
 Open:
 - no sign-off item is open; release 1.0 is made (see above). Weaknesses
   that remain:
-- the sign-off DRC has run on 175 of the die's 384 windows (four draws),
-  the other 209 not;
+- the sign-off DRC has run on 249 of the die's 384 windows (16 draws),
+  the other 135 not, most of them over the bank row, where the draws
+  rarely fall;
 - the ECO unwires the whole block, since
   its incremental route stalled at 320 markers (R11) and 752 (E1) on
   rail-to-clock spacing at pins, a cause inside the router not found;
