@@ -27,6 +27,11 @@ module dmas_slice_tb;
   // per-channel loops into every caller.
   int channel_count;
 
+  // Kinds of crossing event
+  localparam int START_EVENT  = 0;
+  localparam int CORE_EVENT   = 1;
+  localparam int FABRIC_EVENT = 2;
+
   // Shapes of generated lines
   localparam int FOCUS  = 0;
   localparam int SPREAD = 1;
@@ -39,6 +44,15 @@ module dmas_slice_tb;
   // bench's nonblocking assignment before the design's flops sample at the
   // same edge, so we keep them apart.
   localparam real DRIVE_DELAY = 0.1;
+
+  // core_rst_n keeps this far from a core_clk edge, so the edge count
+  // after it is exact
+  localparam int EDGE_GUARD_PS = 100;
+
+  // Core periods for which the fixed offsets hold. The dropped START in the
+  // core reset run needs 3.25 core periods within one hclk cycle.
+  localparam int SHORTEST_PERIOD_PS = 750;
+  localparam int LONGEST_PERIOD_PS  = 1020;
 
   // The status copy is at most 12 hclk cycles old. A read after this wait
   // samples at least 13 cycles after the event it checks.
@@ -113,10 +127,20 @@ module dmas_slice_tb;
   // Run selection
   string   test_name;
   int      seed;
+
+  // The clocks wait for this flag. It has an initial value, because gate
+  // level runs fill the bench's other variables with random values.
+  bit      clocks_ready = 1'b0;
+
+  // Clocks, all on the 1 ps grid
+  int      core_period_ps;
+  int      hclk_period_ps;
   real     core_period;
   real     hclk_period;
   real     core_high;
   real     hclk_high;
+  real     hclk_start;
+  real     hclk_stretch;
 
   // Verdict
   int      failures;
@@ -197,6 +221,7 @@ module dmas_slice_tb;
   // Clocks
   initial begin
     core_clk = 1'b0;
+    wait (clocks_ready);
     #0.2;
     forever begin
       core_clk = 1'b1;
@@ -206,14 +231,19 @@ module dmas_slice_tb;
     end
   end
 
+  // A low phase may be stretched by up to one core period to move hclk
+  // against core_clk. The slave is synchronous, so a longer cycle is legal.
   initial begin
     hclk = 1'b0;
-    #1.234;
+    hclk_stretch = 0.0;
+    wait (clocks_ready);
+    #(hclk_start);
     forever begin
       hclk = 1'b1;
       #(hclk_high);
       hclk = 1'b0;
-      #(hclk_period - hclk_high);
+      #(hclk_period - hclk_high + hclk_stretch);
+      hclk_stretch = 0.0;
     end
   end
 
@@ -969,7 +999,9 @@ module dmas_slice_tb;
     end
   endtask
 
+  // The hclk sweep aims at the edge that ends a START written right after
   task automatic set_geometry(input int line);
+    sweep_hclk_phase(START_EVENT, 9);
     write_reg(PIXELS, 32'(line_pixels[line] - 1));
     write_reg(BEATS, 32'(line_beats[line] - 1));
   endtask
@@ -1039,15 +1071,16 @@ module dmas_slice_tb;
   // core_rst_n changes only between core_clk edges, so the edge count
   // after it is exact.
   task automatic set_core_reset(input logic level);
-    if ($realtime - last_core_rise < 0.1 || $realtime - last_core_rise > core_period - 0.1) #0.3;
+    int offset;
+    offset = core_phase_ps($realtime);
+    if (offset < EDGE_GUARD_PS || offset > core_period_ps - EDGE_GUARD_PS) #(real'(core_period_ps / 2) / 1000.0);
     core_rst_n = level;
   endtask
 
   task automatic pulse_core_reset(input int hold_cycles);
     set_core_reset(1'b0);
     wait_core(hold_cycles);
-    #0.3;
-    set_core_reset(1'b1);
+    sweep_core_reset(1'b1);
   endtask
 
   // Power-up with both resets, then a write and a read in the first hclk
@@ -1057,8 +1090,12 @@ module dmas_slice_tb;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
     wait_hclk(6);
-    #0.37;
-    set_core_reset(1'b1);
+    if (sweep_on) begin
+      sweep_core_reset(1'b1);
+    end else begin
+      #0.37;
+      set_core_reset(1'b1);
+    end
     @(posedge hclk);
     hresetn <= #DRIVE_DELAY 1'b1;
     first_cycle_access(12'h123, value);
@@ -1095,6 +1132,160 @@ module dmas_slice_tb;
     @(posedge hclk);
     if (!ready_now || response_now) fail("read after the first write did not end with OKAY");
   endtask
+
+  // ---------------------------------------------------------------------
+  // Phase between the clocks
+
+  // hclk is within 1 ps of four core periods at 833 ps, so it would meet
+  // core_clk at one phase for a whole run. We move it on purpose. hclk
+  // starts at a time drawn from the test name and seed, and a stretched
+  // low phase puts the edge that ends the next START, or the first edge
+  // after a fabric reset's release, in a chosen eighth of the core period.
+  // core_rst_n is released in a chosen eighth too. Each kind of event walks
+  // the eighths with a stride of 3 from a random first one.
+  //
+  // The workload keeps one fixed schedule, because its START crossing sets
+  // where the delay stream begins in the write-slot frame, and that moves
+  // the line by one cycle (18,750 or 18,751).
+  bit      sweep_on;
+  longint unsigned phase_state;
+  int      sweep_steps[3];
+  int      sweep_first[3];
+
+  // Crossing events seen at the ports, counted per eighth of the core period
+  int      phase_events[3][8];
+  bit      start_address;
+  logic    hready_seen;
+  logic    hresetn_before;
+
+  // Time since the last core_clk rise, in ps
+  function automatic int core_phase_ps(input realtime at);
+    longint elapsed;
+    elapsed = longint'($rtoi((at - last_core_rise) * 1000.0 + 0.5));
+    return int'(elapsed % longint'(core_period_ps));
+  endfunction
+
+  function automatic void note_phase(input int kind);
+    phase_events[kind][core_phase_ps($realtime) * 8 / core_period_ps]++;
+  endfunction
+
+  // A random time within one eighth of the core period, kept inside the limits
+  function automatic int time_in_eighth(input int eighth, input int low_limit, input int high_limit);
+    int low;
+    int high;
+    low = (eighth * core_period_ps + 7) / 8;
+    high = ((eighth + 1) * core_period_ps - 1) / 8;
+    if (low < low_limit) low = low_limit;
+    if (high > high_limit) high = high_limit;
+    if (low > high) return (eighth < 4) ? low : high;
+    return pick(phase_state, low, high);
+  endfunction
+
+  function automatic int next_eighth(input int kind);
+    int eighth;
+    eighth = (sweep_first[kind] + 3 * sweep_steps[kind]) % 8;
+    sweep_steps[kind]++;
+    return eighth;
+  endfunction
+
+  // Moves the next hclk edge so that the edge edges_ahead after it, which
+  // carries the caller's event, lands in the next eighth of the sweep. Each
+  // hclk cycle moves 3,333 ps modulo the core period against core_clk.
+  // Entered with the bus idle, and returns in the time step of the moved edge.
+  task automatic sweep_hclk_phase(input int kind, input int edges_ahead);
+    int target;
+    int natural;
+    int drift;
+    if (!sweep_on) return;
+    @(posedge hclk);
+    target = time_in_eighth(next_eighth(kind), 0, core_period_ps - 1);
+    drift = int'((longint'(edges_ahead) * hclk_period_ps) % core_period_ps);
+    target = (target - drift + core_period_ps) % core_period_ps;
+    natural = core_phase_ps($realtime + hclk_period);
+    hclk_stretch = real'((target - natural + core_period_ps) % core_period_ps) / 1000.0;
+    @(posedge hclk);
+    if (core_phase_ps($realtime) != target) fail($sformatf("hclk rose %0d ps after core_clk, not %0d", core_phase_ps($realtime), target));
+  endtask
+
+  task automatic sweep_core_reset(input logic level);
+    int target;
+    target = time_in_eighth(next_eighth(CORE_EVENT), EDGE_GUARD_PS, core_period_ps - EDGE_GUARD_PS);
+    #(real'((target - core_phase_ps($realtime) + core_period_ps) % core_period_ps) / 1000.0);
+    set_core_reset(level);
+  endtask
+
+  // Crossing events: the hclk edge that ends a START write, a change of
+  // core_rst_n, and the first hclk edge that sees hresetn changed
+  always @(negedge hclk) hready_seen = ahb_hready;
+
+  always @(posedge hclk) begin
+    if (start_address && hready_seen === 1'b1 && hresetn && ahb_hwdata[0]) note_phase(START_EVENT);
+    if (hready_seen === 1'b1) begin
+      start_address = ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == CTRL && ahb_hsize == 3'b010 && hresetn;
+    end
+    if (hresetn !== hresetn_before) note_phase(FABRIC_EVENT);
+    hresetn_before = hresetn;
+  end
+
+  always @(core_rst_n) begin
+    if ($realtime > 0.0) note_phase(CORE_EVENT);
+  end
+
+  // Prints the eighths seen. The crossing runs must see hclk edges in all
+  // eight, and core_rst_n changes in six or more where they pulse it.
+  function automatic void report_phases();
+    string names[3];
+    string counts;
+    int    seen;
+    int    total;
+    int    fabric_seen;
+    int    core_seen;
+    int    fabric_needed;
+    int    core_needed;
+    names = '{"START", "core_rst_n", "hresetn"};
+    $display("PHASES events per eighth of the core period, 0 to 7");
+    for (int kind = 0; kind < 3; kind++) begin
+      counts = "";
+      total = 0;
+      for (int eighth = 0; eighth < 8; eighth++) begin
+        counts = {counts, $sformatf(" %3d", phase_events[kind][eighth])};
+        total += phase_events[kind][eighth];
+      end
+      $display("PHASES %-10s %s  (%0d)", names[kind], counts, total);
+    end
+    seen = 0;
+    fabric_seen = 0;
+    core_seen = 0;
+    counts = "";
+    for (int eighth = 0; eighth < 8; eighth++) begin
+      if (phase_events[START_EVENT][eighth] + phase_events[FABRIC_EVENT][eighth] > 0) fabric_seen++;
+      if (phase_events[CORE_EVENT][eighth] > 0) core_seen++;
+      if (phase_events[START_EVENT][eighth] + phase_events[CORE_EVENT][eighth] + phase_events[FABRIC_EVENT][eighth] > 0) begin
+        seen++;
+        counts = {counts, $sformatf("%0d", eighth)};
+      end else begin
+        counts = {counts, "-"};
+      end
+    end
+    $display("PHASES seen %s, %0d of 8 (hclk edges %0d, core_rst_n %0d)", counts, seen, fabric_seen, core_seen);
+
+    case (test_name)
+      "core_reset", "first_access": begin
+        fabric_needed = 8;
+        core_needed = 6;
+      end
+      "fabric_reset": begin
+        fabric_needed = 8;
+        core_needed = 0;
+      end
+      default: begin
+        fabric_needed = 0;
+        core_needed = 0;
+      end
+    endcase
+    if (fabric_seen < fabric_needed) fail($sformatf("START and hresetn met hclk against core_clk in only %0d of 8 eighths", fabric_seen));
+    if (core_seen < core_needed) fail($sformatf("core_rst_n changed in only %0d of 8 eighths of the core period", core_seen));
+  endfunction
 
   // ---------------------------------------------------------------------
   // Runs
@@ -1277,6 +1468,7 @@ module dmas_slice_tb;
     bit          seen_zero;
     bit          accepted;
     real         offsets[6];
+    real         fall_ahead;
     int          cycles;
 
     echo_on = 1'b1;
@@ -1354,8 +1546,11 @@ module dmas_slice_tb;
 
     // Core reset at several phases of a START handshake. Either the line
     // started and was abandoned or the START was dropped; no line may run
-    // after it, and the next START works.
-    offsets = '{0.13, 1.1, 2.3, 3.9, 6.4, 11.7};
+    // after it, and the next START works. The first four offsets are in core
+    // periods, while the request crosses and is acknowledged, and the last
+    // two in hclk periods, while the acknowledge crosses back.
+    offsets = '{0.14 * core_period, 1.17 * core_period, 2.44 * core_period, 4.14 * core_period,
+                1.92 * hclk_period, 3.51 * hclk_period};
     foreach (offsets[k]) begin
       make_line(SPREAD, 9, 3, 0, 1, 8, 8, spare);
       set_geometry(spare);
@@ -1375,8 +1570,10 @@ module dmas_slice_tb;
       wait_lines_closed(lines_closed + 1, 3000, "line after a reset during START");
     end
 
-    // core_rst_n falls 3 ns before the edge that ends the START write, so
-    // the request crosses while the core is in reset and must be dropped.
+    // core_rst_n falls three and a quarter core periods before the edge
+    // that ends the START write. The request then reaches a core in reset
+    // and must be dropped, while the fabric does not yet see CORE_RESET.
+    fall_ahead = 3.25 * core_period;
     make_line(SPREAD, 9, 3, 0, 1, 8, 8, spare);
     set_geometry(spare);
     @(posedge hclk);
@@ -1388,7 +1585,7 @@ module dmas_slice_tb;
     @(posedge hclk);
     bus_idle();
     ahb_hwdata <= #DRIVE_DELAY 32'h1;
-    #(hclk_period - 3.0);
+    #(hclk_period - fall_ahead);
     set_core_reset(1'b0);
     @(negedge hclk);
     if (!ahb_hreadyout || ahb_hresp) fail("START write as core_rst_n fell did not end with OKAY");
@@ -1397,8 +1594,7 @@ module dmas_slice_tb;
     accepted = status[START_BUSY];
     $display("START written as core_rst_n fell: %s", accepted ? "accepted, to be dropped" : "refused");
     wait_core(30);
-    #0.3;
-    set_core_reset(1'b1);
+    sweep_core_reset(1'b1);
     wait_status((32'h1 << CORE_RESET) | (32'h1 << START_BUSY), 32'h0, 100, "the dropped START to clear");
     wait_hclk(REFRESH_CYCLES);
     expect_reg(STATUS, accepted ? (32'h1 << START_DROPPED) : 32'h0, "STATUS after a START that crossed into a core reset");
@@ -1417,8 +1613,7 @@ module dmas_slice_tb;
     write_reg(CTRL, 32'h1);
     expect_reg(STATUS, 32'h1 << CORE_RESET, "STATUS after a START during core reset");
     wait_core(20);
-    #0.3;
-    set_core_reset(1'b1);
+    sweep_core_reset(1'b1);
     wait_status(32'h1 << CORE_RESET, 32'h0, 40, "the core to leave reset");
     wait_core(300);
     wait_hclk(REFRESH_CYCLES);
@@ -1435,8 +1630,7 @@ module dmas_slice_tb;
     wait_core(4);
     test_mode <= #DRIVE_DELAY 1'b1;
     wait_core(4);
-    #0.3;
-    set_core_reset(1'b1);
+    sweep_core_reset(1'b1);
     wait_status(32'h1 << CORE_RESET, 32'h0, 40, "the core to leave a reset in test mode");
     echo_limit = line_echo_base[line] + 64;
     ready_hold_low = 1'b1;
@@ -1471,8 +1665,7 @@ module dmas_slice_tb;
 
     // Release in test mode, then back to functional mode under reset
     wait_core(10);
-    #0.3;
-    set_core_reset(1'b1);
+    sweep_core_reset(1'b1);
     wait_status(32'h1 << CORE_RESET, 32'h0, 40, "the core to leave a reset in test mode");
     wait_hclk(REFRESH_CYCLES);
     expect_reg(STATUS, 32'h0, "STATUS after a reset in test mode");
@@ -1480,8 +1673,7 @@ module dmas_slice_tb;
     wait_core(4);
     test_mode <= #DRIVE_DELAY 1'b0;
     wait_core(4);
-    #0.3;
-    set_core_reset(1'b1);
+    sweep_core_reset(1'b1);
     abandon_lines();
     echo_limit = 1 << 30;
     ready_hold_low = 1'b0;
@@ -1520,6 +1712,7 @@ module dmas_slice_tb;
 
     // Reset in mid-traffic, then a read, a write and a read back to back
     // from the first cycle after release
+    sweep_hclk_phase(FABRIC_EVENT, 7);
     @(posedge hclk);
     hresetn <= #DRIVE_DELAY 1'b0;
     wait_hclk(5);
@@ -1589,6 +1782,7 @@ module dmas_slice_tb;
     start_line(third);
     wait_hclk(30);
     expect_reg(STATUS, 32'h1 << START_BUSY | 32'h1 << LINE_ACTIVE | 32'h1 << LINE_QUEUED, "STATUS with a START waiting for the queue");
+    sweep_hclk_phase(FABRIC_EVENT, 5);
     @(posedge hclk);
     hresetn <= #DRIVE_DELAY 1'b0;
     wait_hclk(3);
@@ -1599,7 +1793,8 @@ module dmas_slice_tb;
     check_after_lines(9, third, 1'b0);
   endtask
 
-  // Accesses in the first cycle after each reset ends, and both resets together
+  // Accesses in the first cycle after each reset ends, and both resets
+  // together, in four rounds at different phases of hclk
   task automatic run_first_access();
     int          line;
     logic [31:0] value;
@@ -1610,46 +1805,47 @@ module dmas_slice_tb;
     delay_percent = 100;
     ready_percent = 100;
 
-    // Fabric reset alone while idle
-    write_reg(BEATS, 32'h55);
-    @(posedge hclk);
-    hresetn <= #DRIVE_DELAY 1'b0;
-    wait_hclk(3);
-    hresetn <= #DRIVE_DELAY 1'b1;
-    first_cycle_access(32'h2A7, value);
-    registers_checked++;
-    if (value !== 32'h2A7) fail($sformatf("PIXELS written in the first cycle after a fabric reset reads %h", value));
-    expect_reg(BEATS, 32'h0, "BEATS after a fabric reset");
+    for (int round = 0; round < 4; round++) begin
+      // Fabric reset alone while idle
+      write_reg(BEATS, 32'h55);
+      sweep_hclk_phase(FABRIC_EVENT, 5);
+      @(posedge hclk);
+      hresetn <= #DRIVE_DELAY 1'b0;
+      wait_hclk(3);
+      hresetn <= #DRIVE_DELAY 1'b1;
+      first_cycle_access(32'h2A7, value);
+      registers_checked++;
+      if (value !== 32'h2A7) fail($sformatf("PIXELS written in the first cycle after a fabric reset reads %h", value));
+      expect_reg(BEATS, 32'h0, "BEATS after a fabric reset");
 
-    // Core reset alone, START in the next transfer after CORE_RESET reads 0,
-    // with both sources already offering beats
-    make_line(SPREAD, 17, 5, 0, 1, 4, 16, line);
-    set_geometry(line);
-    pulse_core_reset(8);
-    wait_status(32'h1 << CORE_RESET, 32'h0, 40, "the core to leave reset");
-    start_line(line);
-    wait_lines_closed(1, 3000, "line right after a core reset");
-    check_after_lines(1, line, 1'b0);
+      // Core reset alone, START in the next transfer after CORE_RESET reads 0,
+      // with both sources already offering beats
+      make_line(SPREAD, 17, 5, 0, 1, 4, 16, line);
+      set_geometry(line);
+      pulse_core_reset(8);
+      wait_status(32'h1 << CORE_RESET, 32'h0, 40, "the core to leave reset");
+      start_line(line);
+      wait_lines_closed(lines_closed + 1, 3000, "line right after a core reset");
+      check_after_lines(1, line, 1'b0);
 
-    // Both resets together, as at power-up
-    make_line(SPREAD, 8, 2, 0, 1, 4, 8, line);
-    @(posedge hclk);
-    #0.41;
-    set_core_reset(1'b0);
-    hresetn <= #DRIVE_DELAY 1'b0;
-    wait_hclk(5);
-    #0.29;
-    set_core_reset(1'b1);
-    @(posedge hclk);
-    hresetn <= #DRIVE_DELAY 1'b1;
-    first_cycle_access(32'h007, value);
-    registers_checked++;
-    if (value !== 32'h007) fail($sformatf("PIXELS written in the first cycle after both resets reads %h", value));
-    write_reg(BEATS, 32'(line_beats[line] - 1));
-    wait_status(32'h1 << CORE_RESET, 32'h0, 40, "the core to leave reset");
-    start_line(line);
-    wait_lines_closed(2, 3000, "line after both resets");
-    check_after_lines(1, line, 1'b0);
+      // Both resets together, as at power-up
+      make_line(SPREAD, 8, 2, 0, 1, 4, 8, line);
+      sweep_hclk_phase(FABRIC_EVENT, 7);
+      sweep_core_reset(1'b0);
+      hresetn <= #DRIVE_DELAY 1'b0;
+      wait_hclk(5);
+      sweep_core_reset(1'b1);
+      @(posedge hclk);
+      hresetn <= #DRIVE_DELAY 1'b1;
+      first_cycle_access(32'h007, value);
+      registers_checked++;
+      if (value !== 32'h007) fail($sformatf("PIXELS written in the first cycle after both resets reads %h", value));
+      write_reg(BEATS, 32'(line_beats[line] - 1));
+      wait_status(32'h1 << CORE_RESET, 32'h0, 40, "the core to leave reset");
+      start_line(line);
+      wait_lines_closed(lines_closed + 1, 3000, "line after both resets");
+      check_after_lines(1, line, 1'b0);
+    end
   endtask
 
   // Register access rules, reset values and status bits
@@ -2005,11 +2201,39 @@ module dmas_slice_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    // Half periods on the 1 ps grid, so that both periods come out exact
-    core_period = 0.941;
-    hclk_period = 3.333;
-    core_high = 0.470;
-    hclk_high = 1.666;
+
+    // Periods and high phases on the 1 ps grid, so that both phases come out exact
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.941;
+    core_period_ps = int'($rtoi(core_period * 1000.0 + 0.5));
+    hclk_period_ps = 3333;
+    core_period = real'(core_period_ps) / 1000.0;
+    hclk_period = real'(hclk_period_ps) / 1000.0;
+    core_high = real'(core_period_ps / 2) / 1000.0;
+    hclk_high = real'(hclk_period_ps / 2) / 1000.0;
+
+    // Phase sweep, drawn from the test name as most runs have no seed
+    phase_state = 64'hC2B2_AE3D_27D4_EB4F ^ 64'(seed);
+    for (int i = 0; i < test_name.len(); i++) begin
+      phase_state = (phase_state ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
+    end
+    repeat (4) void'(next_random(phase_state));
+    sweep_on = test_name != "workload";
+    hclk_start = sweep_on ? real'(pick(phase_state, 200, 200 + hclk_period_ps - 1)) / 1000.0 : 1.234;
+    foreach (sweep_first[kind]) begin
+      sweep_first[kind] = pick(phase_state, 0, 7);
+      sweep_steps[kind] = 0;
+    end
+    foreach (phase_events[kind, eighth]) phase_events[kind][eighth] = 0;
+    start_address = 1'b0;
+    hresetn_before = 1'b0;
+    $display("CLOCKS core_clk %0.3f ns (high %0.3f), hclk %0.3f ns (high %0.3f) from %0.3f ns",
+             core_period, core_high, hclk_period, hclk_high, hclk_start);
+    if (core_period_ps < SHORTEST_PERIOD_PS || core_period_ps > LONGEST_PERIOD_PS) begin
+      fail($sformatf("core period of %0d ps is outside the %0d to %0d ps that the bench's offsets allow",
+                     core_period_ps, SHORTEST_PERIOD_PS, LONGEST_PERIOD_PS));
+      finish_run();
+    end
+    clocks_ready = 1'b1;
 
     channel_count = CHANNELS;
     failures = 0;
@@ -2091,22 +2315,22 @@ module dmas_slice_tb;
     endcase
     wait_core(50);
     if (pixel_next != expect_beat.size()) fail($sformatf("%0d pixel beats expected but not seen", expect_beat.size() - pixel_next));
+    report_phases();
     finish_run();
   end
 
-  // Watchdog, sized per run
+  // Watchdog, sized per run in core cycles
   initial begin
-    string name;
-    real   limit_us;
-    if (!$value$plusargs("test=%s", name)) name = "workload";
-    case (name)
-      "workload": limit_us = 60.0;
-      "window":   limit_us = 110.0;
-      "random":   limit_us = 100.0;
-      default:    limit_us = 40.0;
+    int limit_cycles;
+    wait (clocks_ready);
+    case (test_name)
+      "workload": limit_cycles = 64000;
+      "window":   limit_cycles = 117000;
+      "random":   limit_cycles = 106000;
+      default:    limit_cycles = 43000;
     endcase
-    #(limit_us * 1000.0);
-    $display("ERROR watchdog: %s still running after %0.0f us", name, limit_us);
+    #(real'(limit_cycles) * core_period);
+    $display("ERROR watchdog: %s still running after %0d core cycles", test_name, limit_cycles);
     $display("BENCH FAIL watchdog");
     $finish;
   end
