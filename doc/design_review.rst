@@ -1,12 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and had only the requirements and the plan. Each finding below comes with a
-concrete case worked through the plan, and the plan or the specification was
-changed for each. A second reading of the plan and the requirements gave
-findings 16 to 19. The last column names the bench run (``+test=NAME``) or the
-flow run in ``runs/`` that covers the finding.
+The plan was read against the requirements before design work, in one
+round of three readings side by side. Each reading hunted one kind of
+failure across the whole design (ordinary operation, limits with errors
+and mode changes, and the budgets), had only the requirements and the
+plan, and worked a concrete case through the plan for every fault it
+reports. The plan or the specification was changed for each finding. A
+second reading of the plan and the requirements gave findings 16 to 19.
+The last column names the bench run (``+test=NAME``) or the flow run in
+``runs/`` that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +200,95 @@ flow run in ``runs/`` that covers the finding.
      - ``overlap``: a line whose echo ends long after its delays, followed
        at once by a line that reads its first echo beats.
 
-The reviewers confirmed the bank rotation (no conflicts at 8 or 6 lanes),
+The readings found these correct: the bank rotation (no conflicts at 8 or 6 lanes),
 the pair positions in one beat, the word widths (r <= 1448, S < 2^17,
 y < 2^32), one holding register per bank at one echo beat per cycle, the
 19-cycle pipeline sum, the floorplan arithmetic, the pin counts per edge,
 and the timing estimates at SS.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The plan for the faster grade of the same cell (``dmas_slice_1g2``,
+``core_clk`` at 833 ps, described in the plan under "Speed grade at
+1.2 GHz") and its limits were read once against the requirements and the
+released 1.0 layout, hunting faults in the budgets, at mode changes and
+between the two grades. The plan and the grade's limits were changed for
+each finding. Only G2 and G6 can be covered before the grade's own build
+exists, and the other rows stay open until the grade's job runs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Stream budgets scaled with the period (376 to 333, 471 to 417 and
+       518 to 459 ps) take 43, 54 and 59 ps from the SoC's side of each
+       path, which does not get shorter with the clock.
+     - serious
+     - The grade keeps the budgets of 376, 471 and 518 ps. Every port is a
+       register at the pin, so the block keeps 287 ps or more inside.
+     - Open: the grade's ``sdc`` and port checks.
+   * - G2
+     - The bench set 941 ps and did not read ``+period_ns``, so at 833 ps
+       the bench's period item fails, and the power run and the static
+       drop analysis built on its activity fail with it.
+     - serious
+     - The bench takes the core period from ``+period_ns`` (941 ps when it
+       is absent) before it is locked for the grade.
+     - Run B1: all twelve runs pass at 941 and at 833 ps with the same
+       throughput and latency. Open: the grade's own function checks.
+   * - G3
+     - One SDC with budgets as shares of the period meets neither grade's
+       limits after rounding (50% of 941 ps is 470.5 ps, under 471), and
+       the one-period bounds on the reset synchronizer input and the
+       crossings would stay at 941 ps in the new grade.
+     - serious
+     - Only the core period comes from the mode's variable, every
+       one-period bound follows it, and the budgets are the same figures
+       in both grades.
+     - Open: ``sdc`` in both grades, and the 1.0 grade's final DEF
+       unchanged.
+   * - G4
+     - The grades collide. The new grade's views overwrite the committed
+       1.0 views, and a shared RTL or flow change moves the released layout
+       out of its ``record`` and ``rebuilt`` bounds.
+     - serious
+     - The grade has its own views folder, ``[[rebuilt]]`` entries and
+       faults. Flow changes sit behind grade settings whose 1.0 values
+       give today's flow, and RTL changes for the grade are a patch on a
+       copy. The cell keeps its name as a drop-in replacement, since a
+       wrapper would rename every instance path in the SDC and the
+       crossing lists.
+     - Open: ``make signoff`` of the 1.0 grade from a clean checkout
+       gives R11's final DEF byte for byte and passes ``record``.
+   * - G5
+     - R11's layout timed at 833 ps: bank 7's address -95 ps, the
+       accumulates from -58 ps (lane 1) to +3 ps (lane 7), all starting at
+       ``product_first``, and lane 3's running sum -59 ps. Compact lanes
+       alone cannot recover that.
+     - serious
+     - Time R11's layout at 833 ps first. SLVT on the loop cones of all
+       eight lanes with the fanout of ``product_first``, the bank address
+       from a copy of the phase register at each bank or an address stage
+       in the grade's patch, and a later bank clock only as a last resort.
+     - Open: the grade's setup at SS and the loop slack of all eight
+       lanes.
+   * - G6
+     - 3,333 ps is almost exactly four periods of 833 ps, so the fabric
+       clock's phase against the core clock moves about 1 ps per fabric
+       cycle and the crossing tests see about one phase.
+     - moderate
+     - The bench sweeps the phase between the clocks on purpose.
+     - Run B1: the crossing runs' phase coverage at 941 and at 833 ps
+       (bench notes). Open: the grade's own function checks.
+
+The reading did not adopt one point. It called the size goal of 100,000
+cells too kind, since sign-off allows 1.5 times the goal. The goal stays at
+twice the estimate in both grades, because synthesis settings alone move
+the count by half.

@@ -389,3 +389,74 @@ routing, and what remains open lies in the clock tree's routing rule and
 the back end (see the README). Any later RTL
 change needs a reason from a report, a review finding or a failing test,
 written in its commit message.
+
+Speed grade at 1.2 GHz
+----------------------
+
+A faster grade of the same cell lets the SoC form more receive lines per
+transmit from one probe. ``dmas_slice_1g2`` closes ``core_clk`` at 833 ps
+at SS with the same RTL function, ports, outline, banks, pins, keep-out
+and cycle counts, so the SoC can place either grade in the same cell,
+which keeps the name ``dmas_slice``. The 1.0 grade stays buildable beside
+it exactly as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.0 grade
+     - 1.2 GHz grade
+   * - ``core_clk`` period at SS
+     - 941 ps
+     - 833 ps
+   * - Setup and hold uncertainty
+     - 28 and 8 ps
+     - 28 and 8 ps
+   * - Echo, delay and pixel budgets
+     - 376, 471, 518 ps
+     - 376, 471, 518 ps
+   * - ``hclk``, AHB-Lite budget, shift clock
+     - 3,333 ps, 1.5 ns, 10 ns
+     - unchanged
+   * - SRAM power for the drop analysis
+     - 3 mW each
+     - 3.4 mW each (3 mW scaled by 1.2 / 1.0625)
+   * - Throughput and latency bounds
+     - 74 cycles per 8 pixels, 28 cycles
+     - the same cycle counts
+   * - Die
+     - at most 37,300 um2
+     - the same outline, 235.602 x 158.220 um
+   * - SLVT share
+     - at most 25% (0% used)
+     - at most 25%
+
+Jitter and skew do not shrink with the period, so the uncertainties stay.
+The port budgets stay too, because the SoC's side of each path does not
+get shorter and every port is a register at the pin. The grade has its own
+design description, sign-off configuration, locked limits, build folder
+and views. One SDC per mode serves both grades and takes only the core
+period from a variable, and every bound of one core period (the reset
+synchronizer's input and the crossings into the core) follows it. A flow
+change for the grade sits behind a grade setting whose 1.0 value gives
+today's flow, and an RTL change for the grade is a patch applied to a
+copy, with a placed-timing report as its reason.
+
+R11's slacks less 108 ps give the misses at 833 ps on the released layout:
+bank 7's address -95 ps, the accumulates from -58 ps (lane 1) to +3 ps
+(lane 7), and lane 3's running sum -59 ps. Every lane's worst accumulate
+starts at ``product_first``, and the loops can be neither pipelined nor
+interleaved, so the grade first times R11's layout at 833 ps by path
+group, then puts SLVT on the running-sum and accumulate cones of all eight
+lanes (the fanout of ``product_first`` included), places each lane as one
+compact group in index order, and drives the bank address from a copy of
+the phase register at each bank or from an address stage in the patch. A
+later bank clock would take time from the SRAM read path and from hold at
+its inputs, so it is the last resort.
+
+The testbench takes the core period from ``+period_ns`` (941 ps when it is
+absent), so both grades run the same bench. Note that 3,333 ps is almost
+exactly four periods of 833 ps, so the fabric clock's phase against the
+core clock moves only about 1 ps per fabric cycle. The bench therefore
+sweeps that phase on purpose in its crossing runs.

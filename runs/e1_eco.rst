@@ -49,7 +49,7 @@ those flops' clock pins. The rule belongs on nets that drive no register.
 Timing of E1's layout by ``signoff run signoff/dmas_slice.toml --only
 parasitics,slack,electrical,clocks --out build/signoff/e1_timing``: the
 parasitics, slack and electrical checks finished (471 s); the clocks
-check was stopped by hand before it ended, to free the layout folder for
+check was stopped before it ended, to free the layout folder for
 run S2, so E1 has no clock figure.
 
 - hold: no miss in ``func`` or ``shift`` at any corner (S2a: -3.7 ps at

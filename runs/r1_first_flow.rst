@@ -53,7 +53,7 @@ placement stages now remove the case analysis on ``scan_en`` after the check
 for unconstrained endpoints, so the net is repaired like any other and
 ``buffer_ports`` gives the port its buffer. ``test_mode`` keeps its case
 analysis, because removing it would time the reset bypass against the core
-clock. Its net is small and gets its port buffer by hand.
+clock. Its net is small and gets its port buffer from its own ``insert_buffer``.
 
 Figures
 -------

@@ -14,7 +14,7 @@ grt-rule-all,2026-12-21,6b95c23 (flow uncommitted),global route,not reached,not 
 grt-rule-trunk,2026-12-21,6b95c23 (flow uncommitted),global route with repair,+13.5 ps,0.0 ps,-0.7 ps,0,not run,19457 um2
 cts-current,2026-12-21,11b4d77 (back end uncommitted),clock tree,+3.5 ps,0.0 ps,+4.1 ps,not run,not run,19444 um2
 grt-current,2026-12-21,11b4d77 (back end uncommitted),global route with repair,+5.2 ps,0.0 ps,+5.0 ps,0,not run,19485 um2
-l1,2026-12-21,3c726e5 (netlist renamed by hand),logic checks on the global-route netlist,not timed,not timed,not timed,not run,not run,not recorded
+l1,2026-12-21,3c726e5 (nets renamed by a scratch script),logic checks on the global-route netlist,not timed,not timed,not timed,not run,not run,not recorded
 t1,2026-12-21,3c726e5,layout checks before detailed route,+5.2 ps (global route),0.0 ps,+5.0 ps,0,2 rules failing (253 markers in 77 windows),19485 um2
 r7,2026-12-21,62daa94,detailed route (stopped after pass 9),+4.4 ps (global route),0.0 ps,+4.2 ps,0,332 router violations (324 Rect Only),19472 um2
 s1,2026-12-21,1dc04d3,whole sign-off on a route stopped after pass 0,-12.8 ps,-12.8 ps,-23.5 ps (func FF); -179 ps (shift SS),0,23691 router violations; 22 DRC rules; 948 LVS shorts,19472 um2
