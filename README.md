@@ -27,7 +27,7 @@ that rest on the kit's typical-only SRAM view or on the SRAMs' stated
 
 | Item | |
 |---|---|
-| Commit | 611a70b (the design, flow, constraints, views and sign-off configuration; later commits change documents only) |
+| Commit | 611a70b (the design, flow, constraints, views and sign-off configuration; later commits change documents and the testbench only) |
 | Build | `make signoff THREADS=8 ROUTE_THREADS=14` from a clean checkout with an empty `build/`: SIGNOFF PASS, own checks pass (`runs/rel1_release.rst`) |
 | Release verdict | `signoff run signoff/dmas_slice.toml --release`: SIGNOFF PASS, 31 checks, `lock` and `record` (17 of 17) among them |
 | Closed | every target of the table below; `signoff/pending` empty |
@@ -35,6 +35,23 @@ that rest on the kit's typical-only SRAM view or on the SRAMs' stated
 | Hand-off | `views/` (abstract LEF, SS and FF models, arrivals) and `doc/integration.rst` |
 
 ![Placement by unit, run R11](runs/r11_units.png)
+
+## Since release 1.0
+
+The testbench now takes the core period from `+period_ns`, which
+`signoff` appends to every bench run, with 941 ps when it is absent, so
+the planned 1.2 GHz grade (833 ps) can run the same bench. Its crossing
+runs sweep the phase of `hclk` against `core_clk` on purpose and fail
+unless the START and fabric reset edges meet all eight eighths of the core
+period. Run B1 (`runs/b1_bench_period.rst`, bench of ed38283): all twelve
+runs pass at 941 and at 833 ps on the RTL, with 73.24 cycles per 8 pixels
+and a latency of 17 at both, and on the synthesised netlist of a clean
+rebuild of the release (48 of 48 gate-level runs at each period).
+Mutants (29 of 30, 19 of 20) and coverage (99.6%, 99.5%) are as at the
+release. Release 1.0's design, layout and figures are unchanged and still
+come from commit 611a70b. The grade itself is planned (`doc/plan.rst`,
+"Speed grade at 1.2 GHz") and not built. Its review findings G2 and G6
+are covered by B1, and G1, G3, G4 and G5 stay open for its own runs.
 
 ## Targets and results
 
@@ -81,7 +98,7 @@ same values.
 | Own checks caught when planted (`[[fault]]`) | 5 of 5 | 5 of 5 | R11 `faults` | d4d898f |
 
 The run records in `runs/` give the tool lines behind each figure
-(`runs/runs.csv` is the table; `runs/rel1_release.rst`, `runs/r11_closure.rst`, `runs/r10_global_route.rst`,
+(`runs/runs.csv` is the table; `runs/b1_bench_period.rst`, `runs/rel1_release.rst`, `runs/r11_closure.rst`, `runs/r10_global_route.rst`,
 `runs/c1_correlation.rst`, `runs/r9_closure_layout.rst`, `runs/s2_signoff.rst`,
 `runs/e1_eco.rst`, `runs/r8_detailed_route.rst` and `runs/i1_feed_points.rst`
 the recent runs).
@@ -126,7 +143,9 @@ Closed:
 - the project's own checks: scan shift through all 16 chains, four-state
   reset (RTL and final netlist), SLVT share, floorplan rules, hand-off
   views; each was seen to fail once on a damaged input, and the sign-off
-  run plants those faults again (5 of 5 in R11).
+  run plants those faults again (5 of 5 in R11);
+- the testbench at any core period, with the clock phase swept in its
+  crossing runs (run B1, 941 and 833 ps).
 
 Open:
 - no sign-off item is open; release 1.0 is made (see above). Weaknesses
@@ -144,7 +163,16 @@ Open:
   its bank-to-lane wires need the ECO's buffers; a placement region for it
   was not tried;
 - the trunk's double width, which the kit's rules refuse on M4 to M7
-  (`doc/plan.rst`); the trunk has double spacing only.
+  (`doc/plan.rst`); the trunk has double spacing only;
+- the workload's figure depends on where its START crosses into the core:
+  the first delay beat's place in the write-slot frame moves the line by
+  one cycle (18,750 or 18,751 cycles, 73.24 or 73.25 per 8 pixels, both
+  within 74). The workload keeps the fixed `hclk` schedule it always had,
+  which gives 73.24 at 941 and at 833 ps (B1);
+- the status refresh has no event of its own at the ports, so the bench
+  covers its phase only through the `hclk` sweep;
+- the 1.2 GHz grade is planned and not built (review findings G1, G3, G4
+  and G5 open).
 
 ## Tools
 
