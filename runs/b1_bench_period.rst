@@ -109,11 +109,16 @@ a latency of 17.
 Netlist            941 ps               833 ps
 =================  ===================  ===================
 Synthesised        48 of 48 pass        48 of 48 pass
+Final              48 of 48 pass        48 of 48 pass
 =================  ===================  ===================
 
-The final netlist of the rebuild was not yet at hand when this record was
-written (its detailed route took 7,919 s on this machine against 3,641 s
-in REL1), so the bench has not run on it.
+The rebuild's final DEF is byte for byte REL1's (MD5 f0cc5e64...), and its
+own ``make signoff`` (with the bench of 24bf849) ended SIGNOFF PASS with
+30 checks, ``record`` 17 of 17 among them. On the final netlist the
+committed bench passed sign-off's gatesim (24 of 24 items) at 941 ps, and
+the same 48 simulations at 833 ps all end in ``BENCH PASS`` with 0.833 ns
+applied, the workload at 73.24 and 17. Its detailed route took 7,919 s on
+this machine against 3,641 s in REL1, with the same markers by pass.
 
 What was not run
 ----------------

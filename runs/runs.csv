@@ -28,4 +28,4 @@ r9,2026-12-22,20dfd68,"global route 0 overflow; detailed route at 8 violations a
 r10,2026-12-22,e13ec8d,"global route, wire bound 45 um (A): 0 overflow; no bound (B): 1 gcell overflow; not detail-routed","+15.3 ps (A, global route after the second repair round)",0.0 ps (A),+12.0 ps (A),0 (A); 1 (B),not run,"20137 um2 (A, global route)"
 r11,2026-12-22,532b847 (flow e13ec8d; ECO e40e98c and 532b847),"closure layout: route clean after pass 11, ECO (22 slew buffers, 1 clock buffer, 1 hold buffer) rerouted clean after pass 9; whole sign-off with --record: PASS, 30 checks",+13.0 ps (SS),0.0 ps,+3.6 ps (shift FF),0,0 router violations; DRC and LVS clean,"19982 um2 (cells 8746, banks 11236; 55.3%)"
 rel1,2026-12-23,611a70b,"release 1.0: make signoff from a clean checkout (synthesis to GDS, ECO, views, own checks, whole sign-off): SIGNOFF PASS; signoff run --release: SIGNOFF PASS, 31 checks; final DEF identical to R11",+13.0 ps (SS),0.0 ps,+3.6 ps (shift FF),0,"0 router violations; DRC and LVS clean (fifteen more DRC draws on R11 pass, 249 of 384 windows)","19982 um2 (cells 8746, banks 11236; 55.3%)"
-b1,2026-12-23,ed38283,"testbench only: 12 of 12 RTL runs pass at 0.941 and at 0.833 ns (73.24 cycles per 8 pixels, latency 17 at both); synthesised netlist of a clean rebuild 48 of 48 gate-level runs at each period",not timed,not timed,not timed,not run,not run,not recorded
+b1,2026-12-23,ed38283,"testbench only: 12 of 12 RTL runs pass at 0.941 and at 0.833 ns (73.24 cycles per 8 pixels, latency 17 at both); synthesised and final netlists of a clean rebuild (final DEF identical to REL1, its make signoff SIGNOFF PASS) 48 of 48 gate-level runs each at each period",not timed,not timed,not timed,not run,not run,not recorded

@@ -45,8 +45,10 @@ runs sweep the phase of `hclk` against `core_clk` on purpose and fail
 unless the START and fabric reset edges meet all eight eighths of the core
 period. Run B1 (`runs/b1_bench_period.rst`, bench of ed38283): all twelve
 runs pass at 941 and at 833 ps on the RTL, with 73.24 cycles per 8 pixels
-and a latency of 17 at both, and on the synthesised netlist of a clean
-rebuild of the release (48 of 48 gate-level runs at each period).
+and a latency of 17 at both, and on the synthesised and final netlists of a clean
+rebuild of the release (48 of 48 gate-level runs on each netlist at each
+period; the rebuild's final DEF is byte for byte REL1's and its
+`make signoff` ended SIGNOFF PASS).
 Mutants (29 of 30, 19 of 20) and coverage (99.6%, 99.5%) are as at the
 release. Release 1.0's design, layout and figures are unchanged and still
 come from commit 611a70b. The grade itself is planned (`doc/plan.rst`,
