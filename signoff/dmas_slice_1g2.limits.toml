@@ -1,0 +1,90 @@
+# Receive beamformer slice, 1.2 GHz grade: limits of the specification
+# The same block as dmas_slice at a core period of 833 ps. The stream
+# budgets are the 1.0 grade's, and the SRAM power for the drop analysis
+# scales with the clock (3 mW x 1.2 / 1.0625).
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeram_256x128 = 3.4 }
+
+# Core and fabric clocks in functional mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 3.333
+uncertainty_ns = [0.008, 0.100]
+
+# Scan shift clocks at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.100]
+
+# Echo, delay and pixel streams on the core clock
+[[timing.port]]
+name = "echo_*"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "dly_*"
+modes = ["func"]
+input_ns = [0.0, 0.471]
+output_ns = [0.0, 0.471]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [0.0, 0.518]
+output_ns = [0.0, 0.518]
+
+# AHB-Lite slave on the fabric clock
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+
+# Every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Drivers and loads in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Sustained throughput and pixel latency from the workload run
+[[goal]]
+figure = "bench_cycles_per_8_pixels"
+max = 74.0
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 28.0
+
+# The outline of the 1.0 grade, 235.602 x 158.220 um
+[[goal]]
+figure = "die_area_um2"
+max = 37300.0
