@@ -1,8 +1,29 @@
 # dmas_slice: physical flow from synthesis to global routing
 
 THREADS ?= 8
+
+# Speed grade: 1g0 is dmas_slice as released at 941 ps, 1g2 the 1.2 GHz
+# grade dmas_slice_1g2 at 833 ps. Each has its own design description,
+# sign-off configuration, build folder and hand-off views; the grade's flow
+# settings are in flow/grade_1g2.tcl, and every one of them defaults to the
+# released flow.
+GRADE ?= 1g0
+ifeq ($(GRADE),1g0)
 FLOW_DIR ?= build/flow
 DESIGN_JSON ?= design.json
+CONFIG := signoff/dmas_slice.toml
+HANDOFF_VIEWS ?= views
+GRADE_SETTINGS :=
+else ifeq ($(GRADE),1g2)
+FLOW_DIR ?= build/flow_1g2
+DESIGN_JSON ?= design_1g2.json
+CONFIG := signoff/dmas_slice_1g2.toml
+HANDOFF_VIEWS ?= views_1g2
+GRADE_SETTINGS := flow/grade_1g2.tcl
+else
+$(error GRADE is 1g0 or 1g2, not $(GRADE))
+endif
+SIGNOFF_DIR := build/signoff/$(GRADE)
 CHECK_ODB ?= $(FLOW_DIR)/place/place.odb
 PYTHON ?= python3
 OPENROAD ?= openroad -no_init -exit
@@ -11,10 +32,11 @@ YOSYS ?= yosys
 DESIGN_TOP := $(shell $(PYTHON) scripts/design_info.py $(DESIGN_JSON) top)
 RTL_FILES := $(shell $(PYTHON) scripts/design_info.py $(DESIGN_JSON) files)
 RTL_INC := $(shell $(PYTHON) scripts/design_info.py $(DESIGN_JSON) inc)
+RTL_DEFINES := $(shell $(PYTHON) scripts/design_info.py $(DESIGN_JSON) defines)
 CORE_PERIOD_PS := $(shell $(PYTHON) scripts/design_info.py $(DESIGN_JSON) period_ps)
-export THREADS FLOW_DIR DESIGN_TOP RTL_FILES RTL_INC CORE_PERIOD_PS
+export THREADS GRADE FLOW_DIR DESIGN_TOP RTL_FILES RTL_INC RTL_DEFINES CORE_PERIOD_PS
 
-COMMON := flow/settings.tcl flow/common.tcl
+COMMON := flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS)
 
 .PHONY: synth floorplan pdn scan place groute ci-flow check-floorplan FORCE
 
@@ -88,18 +110,24 @@ include flow/backend.mk
 
 # Checks on every landing, and the full sign-off
 SIGNOFF ?= signoff
-CONFIG := signoff/dmas_slice.toml
 CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: test function early own-checks check-handoff signoff
+.PHONY: test function function-grades early own-checks check-handoff signoff
 
-test: function ci-flow early
+# The grades differ in their design description (core period and RTL
+# defines), so each grade's function checks run; the flow checks run on the
+# grade that GRADE names.
+test: function-grades ci-flow early
+
+function-grades:
+	$(MAKE) function GRADE=1g0
+	$(MAKE) function GRADE=1g2
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only $(CHECKS) --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only $(CHECKS) --out $(SIGNOFF_DIR)/function
 
 early: ci-flow
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place/global.odb --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place/global.odb --out $(SIGNOFF_DIR)/early
 
 # The project's own checks of what the sign-off command does not measure
 own-checks: $(FLOW_DIR)/final/final.gds
@@ -111,7 +139,6 @@ own-checks: $(FLOW_DIR)/final/final.gds
 	$(MAKE) check-handoff
 
 # The committed hand-off views, read as the top level reads them
-HANDOFF_VIEWS ?= views
 check-handoff:
 	$(PYTHON) scripts/check_handoff.py --lef $(HANDOFF_VIEWS)/$(DESIGN_TOP).lef \
 	  --ss $(HANDOFF_VIEWS)/$(DESIGN_TOP)_SS.lib --ff $(HANDOFF_VIEWS)/$(DESIGN_TOP)_FF.lib \

@@ -1,7 +1,15 @@
 # dmas_slice, functional mode (ps, fF)
 
 # Core clock
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# The core period in ps is the grade's: each configuration's mode sets
+# CORE_PERIOD_PS (941 for dmas_slice, 833 for dmas_slice_1g2), and the flow
+# exports it from the grade's design description. Every bound of one core
+# period below follows it; the port budgets are the same in both grades.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "func.sdc: CORE_PERIOD_PS, the grade's core period in ps, is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -84,7 +92,7 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports scan_out[15]]
 # startpoint. The bound is one core period, with no hold check.
 set reset_first_stage [get_pins u_reset_sync.u_sync.stage_first*/D]
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_first_stage
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_first_stage
 set_false_path -hold -from [get_ports core_rst_n] -to $reset_first_stage
 
 # Clock crossings
@@ -98,7 +106,7 @@ set status_copy [get_cells -filter $copy_filter u_status_cdc.*]
 
 # A synchronizer's first stage may go metastable, so its input gets one
 # period of its own clock from the other domain and no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to $sync_inputs
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $sync_inputs
 set_false_path -hold -from [get_clocks hclk] -to $sync_inputs
 set_max_delay 3333 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_inputs
 set_false_path -hold -from [get_clocks core_clk] -to $sync_inputs
@@ -110,7 +118,7 @@ set_false_path -hold -from [get_clocks core_clk] -to $sync_inputs
 # sampled, so it needs no hold check. Both exceptions end at the other
 # clock: the copy's scan path into the next flop of its own chain stays
 # timed for setup and hold like any path inside one clock.
-set_max_delay 941 -ignore_clock_latency -from $start_copy -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $start_copy -to [get_clocks core_clk]
 set_false_path -hold -from $start_copy -to [get_clocks core_clk]
 set_max_delay 3333 -ignore_clock_latency -from $status_copy -to [get_clocks hclk]
 set_false_path -hold -from $status_copy -to [get_clocks hclk]

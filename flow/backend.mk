@@ -70,5 +70,5 @@ $(FLOW_DIR)/views/views.done: $(FLOW_DIR)/views/inputs.md5 $(FLOW_DIR)/final/fin
 # sign-off run checks them against the ones just built
 .PHONY: update-views
 update-views: $(FLOW_DIR)/views/views.done
-	@mkdir -p views
-	cp $(foreach file,.lef _SS.lib _FF.lib _SS_arrival.json _FF_arrival.json,$(FLOW_DIR)/views/$(DESIGN_TOP)$(file)) views/
+	@mkdir -p $(HANDOFF_VIEWS)
+	cp $(foreach file,.lef _SS.lib _FF.lib _SS_arrival.json _FF_arrival.json,$(FLOW_DIR)/views/$(DESIGN_TOP)$(file)) $(HANDOFF_VIEWS)/

@@ -155,3 +155,63 @@ proc span_groups {loads axis} {
   if {[llength $group]} { lappend groups $group }
   return $groups
 }
+
+# Cells barred from synthesis and repair, and the flavours that only setup
+# repair and the loop cones may use
+proc set_dont_use_cells {} {
+  global dont_use_cells setup_only_flavours
+  foreach pattern $dont_use_cells { set_dont_use [get_lib_cells -quiet */$pattern] }
+  foreach flavour $setup_only_flavours { set_dont_use [get_lib_cells -quiet */*_ASAP7_75t_$flavour] }
+}
+
+proc repair_setup {args} {
+  global dont_use_cells setup_only_flavours
+  foreach flavour $setup_only_flavours { unset_dont_use [get_lib_cells -quiet */*_ASAP7_75t_$flavour] }
+  foreach pattern $dont_use_cells { set_dont_use [get_lib_cells -quiet */$pattern] }
+  repair_timing -setup {*}$args
+  set_dont_use_cells
+}
+
+# The kit's delay cells for hold repair, in the flavours that hold may use
+proc hold_delay_cells {} {
+  global setup_only_flavours
+  set cells {}
+  foreach cell [get_lib_cells */HB4xp67*] {
+    if {![regexp {_ASAP7_75t_([A-Z]+)$} [get_name $cell] -> flavour] || $flavour ni $setup_only_flavours} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+# Every cell in the fan-in of a lane's accumulate and running sum, up to
+# and with the loop registers and the clear copies, on the loop flavour.
+# Returns the count swapped in each lane.
+proc swap_loop_cones {} {
+  global loop_cone_flavour
+  set db [ord::get_db]
+  set counts {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set prefix "lanes\[$lane\].u_lane.u_accumulator"
+    set ends [get_pins -quiet "$prefix.accumulator*/D $prefix.running_sum*/D"]
+    if {[llength $ends] == 0} { error "swap_loop_cones: no loop registers in lane $lane" }
+    set count 0
+    foreach cell [get_cells -quiet [all_fanin -to $ends -only_cells -flat]] {
+      set name [get_full_name $cell]
+      set inst [[ord::get_db_block] findInst $name]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isFixed]} continue
+      if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} [$master getName] -> base flavour]} continue
+      if {$flavour eq $loop_cone_flavour || [string match ICG* $base]} continue
+      if {[string match *_sync* $name]} continue
+      set sequential [string match *DF* $base]
+      if {$sequential && ![regexp {\.(accumulator|running_sum)\[|\.clear_copies\[} $name]} continue
+      set target [$db findMaster ${base}_ASAP7_75t_$loop_cone_flavour]
+      if {$target eq "NULL"} continue
+      $inst swapMaster $target
+      incr count
+    }
+    lappend counts $count
+  }
+  return $counts
+}

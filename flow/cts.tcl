@@ -14,7 +14,7 @@ read_db [stage_dir stitch]/stitch.odb
 
 read_constraints constraints/func.sdc
 set_parasitics
-foreach pattern $dont_use_cells { set_dont_use [get_lib_cells -quiet */$pattern] }
+set_dont_use_cells
 unset_case_analysis [get_ports scan_en]
 set out [stage_dir cts]
 file mkdir $out
@@ -329,12 +329,12 @@ step "constraints after the tree"
 save_stage cts tree
 
 # Setup at SS, hold at both corners
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
+repair_setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
 step "setup repair"
 # Hold repair may use the kit's delay cells, which the dont-use list bars
 # with the other small cells. One gives the delay of three BUFx2 in 1.4
 # times the area, which keeps the SRAM pin channels clearer.
-set delay_cells [get_lib_cells */HB4xp67*]
+set delay_cells [hold_delay_cells]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70
 set_dont_use $delay_cells

@@ -54,7 +54,7 @@ if {$eco_step eq "repair"} {
 
 read_db $route_odb
 set_parasitics
-foreach pattern $dont_use_cells { set_dont_use [get_lib_cells -quiet */$pattern] }
+set_dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 step start
@@ -303,8 +303,8 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_extracted_slew
 repair_clock_pin_slew
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
-set delay_cells [get_lib_cells */HB4xp67*]
+repair_setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
+set delay_cells [hold_delay_cells]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70
 set_dont_use $delay_cells

@@ -4,7 +4,7 @@ source flow/common.tcl
 load_stage scan
 read_constraints constraints/func.sdc
 set_parasitics
-foreach pattern $dont_use_cells { set_dont_use [get_lib_cells -quiet */$pattern] }
+set_dont_use_cells
 set out [stage_dir place]
 file mkdir $out
 step start

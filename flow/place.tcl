@@ -4,13 +4,18 @@ source flow/common.tcl
 load_stage place global
 read_constraints constraints/func.sdc
 set_parasitics
-foreach pattern $dont_use_cells { set_dont_use [get_lib_cells -quiet */$pattern] }
+set_dont_use_cells
 unset_case_analysis [get_ports scan_en]
 set out [stage_dir place]
 step start
 
+if {$loop_cone_flavour ne ""} {
+  puts "Loop cones on $loop_cone_flavour, cells swapped by lane: [swap_loop_cones]"
+  step "loop cones"
+}
+
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_setup -repair_tns 100 -max_utilization 70
 step "repair_timing"
 
 detailed_placement

@@ -55,7 +55,7 @@ if {$route_step eq "global"} {
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_parasitics
-foreach pattern $dont_use_cells { set_dont_use [get_lib_cells -quiet */$pattern] }
+set_dont_use_cells
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 step start
@@ -108,8 +108,8 @@ if {$route_step eq "global"} {
   step "repair_design"
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
-  set delay_cells [get_lib_cells */HB4xp67*]
+  repair_setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
+  set delay_cells [hold_delay_cells]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70
   set_dont_use $delay_cells
@@ -132,7 +132,7 @@ if {$route_step eq "global"} {
     puts [format "Route: after round %d of repair and reroute, setup %.1f ps, hold %.1f ps" \
       [expr {$round - 1}] $setup $hold]
     if {$setup >= $setup_margin && $hold >= $hold_margin} break
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
+    repair_setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70
     set_dont_use $delay_cells

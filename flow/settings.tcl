@@ -13,14 +13,22 @@ set sram_master fakeram_256x128
 set sram_lef $platform_dir/lef/$sram_master.lef
 set sram_lib $lib_dir/$sram_master.lib
 
-# Threshold flavours, the first one gives flops and clock buffers
+# Threshold flavours, the first one gives flops and clock buffers.
+# Synthesis maps to its own list, which is the same in the 1.0 grade.
 set vt_flavours {L R}
+set synth_vt_flavours {L R}
+# Flavours that only setup repair may use, and the flavour of the lanes'
+# loop cones (neither in the 1.0 grade)
+set setup_only_flavours {}
+set loop_cone_flavour ""
 
-# Liberty of one corner (SS, TT or FF) for every flavour, then the SRAM
-proc liberty_files {corner} {
+# Liberty of one corner (SS, TT or FF) for every flavour (those of the
+# layout stages unless given), then the SRAM
+proc liberty_files {corner {flavours ""}} {
   global lib_dir vt_flavours sram_lib
+  if {$flavours eq ""} { set flavours $vt_flavours }
   set files {}
-  foreach vt $vt_flavours {
+  foreach vt $flavours {
     lappend files \
       $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
       $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
@@ -105,3 +113,14 @@ set layer_adjustment 0.25
 # with a few ps to spare.
 set setup_margin 15
 set hold_margin 12
+
+# Speed grade. Every setting above is the 1.0 grade's flow as released; the
+# 1.2 GHz grade's file changes only what its placed timing gave a reason for
+# (doc/plan.rst, "Speed grade at 1.2 GHz"), and each stage reads the grade's
+# value where it differs.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "1g0"}]
+if {$grade eq "1g2"} {
+  source flow/grade_1g2.tcl
+} elseif {$grade ne "1g0"} {
+  error "settings.tcl: unknown grade $grade"
+}

@@ -8,13 +8,13 @@ file mkdir $out/lib
 
 # Liberty, unpacked for ABC
 set libs {}
-foreach lib [liberty_files $synth_corner] {
+foreach lib [liberty_files $synth_corner $synth_vt_flavours] {
   set name [file rootname [file tail $lib]]
   if {[file extension $lib] ne ".gz"} { set name [file tail $lib] }
   exec gzip -dcf $lib > $out/lib/$name
   lappend libs $out/lib/$name
 }
-set seq_lib [lsearch -inline $libs *_SEQ_[lindex $vt_flavours 0]VT_*]
+set seq_lib [lsearch -inline $libs *_SEQ_[lindex $synth_vt_flavours 0]VT_*]
 
 set lib_args {}
 foreach lib $libs { lappend lib_args -liberty $lib }
@@ -27,6 +27,8 @@ read_liberty -overwrite -setattr liberty_cell -lib {*}$libs
 # RTL
 set slang_args [list -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top]
 foreach dir $::env(RTL_INC) { lappend slang_args -I$dir }
+# The grade's defines from its design description (none for the 1.0 grade)
+foreach define $::env(RTL_DEFINES) { lappend slang_args -D$define }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top

@@ -58,7 +58,18 @@ if {$corner ne "SS"} exit
 # Netlist and constraints
 set physical_only [concat $tap_cell {*}[lmap flavour $vt_flavours { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
 write_verilog -remove_cells $physical_only $out/$top.v
-file copy -force constraints/func.sdc constraints/shift.sdc $out
+# The functional SDC takes the core period from CORE_PERIOD_PS, which the
+# hand-off copy sets to this grade's period ahead of the rest.
+set file [open constraints/func.sdc]
+set text [read $file]
+close $file
+set file [open $out/func.sdc w]
+puts $file "# Functional constraints of dmas_slice at a core period of $::env(CORE_PERIOD_PS) ps,"
+puts $file "# written by make views (flow/views.tcl) from constraints/func.sdc"
+puts $file "set ::env(CORE_PERIOD_PS) $::env(CORE_PERIOD_PS)"
+puts -nonewline $file $text
+close $file
+file copy -force constraints/shift.sdc $out
 
 # Abstract
 # The abstract blocks every layer that the block uses over the whole block,

@@ -17,6 +17,9 @@ module bank_crossbar #(
   input  logic [3*LANES-1:0]     read_offset,
   input  logic [4*LANES-1:0]     read_fraction,
   input  logic [2:0]             read_phase,
+`ifdef DMAS_1G2
+  input  logic [23:0]            read_phase_banks,
+`endif
 
   output logic [7:0]             bank_read,
   output logic [63:0]            bank_read_address,
@@ -34,7 +37,11 @@ module bank_crossbar #(
   for (genvar bank = 0; bank < 8; bank++) begin : banks
     logic [2:0] owner;
 
+`ifdef DMAS_1G2
+    assign owner = read_phase_banks[3*bank +: 3] - 3'(bank);
+`else
     assign owner = read_phase - 3'(bank);
+`endif
     assign bank_read[bank] = read_valid[owner];
     assign bank_read_address[8*bank +: 8] = read_address[8*owner +: 8];
   end

@@ -43,6 +43,10 @@ module delay_front #(
   output logic [3*LANES-1:0]   read_offset,
   output logic [4*LANES-1:0]   read_fraction,
   output logic [2:0]           read_phase
+`ifdef DMAS_1G2
+  ,
+  output logic [23:0]          read_phase_banks
+`endif
 );
 
   // Steps of a line: D = 64 x floor((P-1)/8) + ((P-1) mod 8) + 64
@@ -300,6 +304,24 @@ module delay_front #(
     if (accept)
       read_phase <= lane_channel[0][2:0];
   end
+
+`ifdef DMAS_1G2
+  // Phase copies
+  // In the 1.2 GHz grade each bank takes its address select from a copy of
+  // the phase that can be placed near it. One register driving all eight
+  // banks missed by 95 ps at 833 ps. Each copy is an instance of its own,
+  // so synthesis does not merge the copies back into one register.
+  for (genvar bank = 0; bank < 8; bank++) begin : phase_copies
+    copy_register #(
+      .WIDTH (3)
+    ) u_copy (
+      .clk  (clk),
+      .load (accept),
+      .d    (lane_channel[0][2:0]),
+      .q    (read_phase_banks[3*bank +: 3])
+    );
+  end
+`endif
 
   // Window errors of the accepted step
   logic [3:0] error_sum;

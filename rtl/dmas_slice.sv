@@ -227,6 +227,9 @@ module dmas_slice #(
   logic [3*LANES-1:0]   read_offset;
   logic [4*LANES-1:0]   read_fraction;
   logic [2:0]           read_phase;
+`ifdef DMAS_1G2
+  logic [23:0]          read_phase_banks;
+`endif
 
   delay_front #(
     .LANES (LANES)
@@ -261,6 +264,10 @@ module dmas_slice #(
     .read_offset        (read_offset),
     .read_fraction      (read_fraction),
     .read_phase         (read_phase)
+`ifdef DMAS_1G2
+    ,
+    .read_phase_banks   (read_phase_banks)
+`endif
   );
 
   // Banks
@@ -376,6 +383,9 @@ module dmas_slice #(
     .read_offset       (read_offset),
     .read_fraction     (read_fraction),
     .read_phase        (read_phase),
+`ifdef DMAS_1G2
+    .read_phase_banks  (read_phase_banks),
+`endif
     .bank_read         (bank_read),
     .bank_read_address (bank_read_address),
     .bank_read_data    (bank_read_data),

@@ -153,7 +153,28 @@ module pair_accumulator (
     .gated_clk   (accumulate_clk)
   );
 
+`ifdef DMAS_1G2
+  // Clear copies
+  // product_first starts the worst accumulate path of every lane through
+  // its 36 clear gates, so in the 1.2 GHz grade each group of nine bits
+  // takes the clear from a copy of its own.
+  logic [3:0] clear;
+
+  for (genvar group = 0; group < 4; group++) begin : clear_copies
+    copy_register #(
+      .WIDTH (1)
+    ) u_copy (
+      .clk  (clk),
+      .load (1'b1),
+      .d    (multiply_first),
+      .q    (clear[group])
+    );
+
+    assign accumulator_base[9*group +: 9] = clear[group] ? '0 : accumulator[9*group +: 9];
+  end
+`else
   assign accumulator_base = product_first ? '0 : accumulator;
+`endif
   assign fold_sum = accumulator_base ^ product_sum ^ product_carry;
   assign fold_carry = {(accumulator_base[34:0] & product_sum[34:0]) | (accumulator_base[34:0] & product_carry[34:0]) | (product_sum[34:0] & product_carry[34:0]), 1'b0};
 

@@ -14,6 +14,7 @@ gds = "$flow/final/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
 
 [[mode]]
 name = "shift"
