@@ -196,9 +196,9 @@ proc swap_loop_cones {} {
     set ends [get_pins -quiet "$prefix.accumulator*/D $prefix.running_sum*/D"]
     if {[llength $ends] == 0} { error "swap_loop_cones: no loop registers in lane $lane" }
     set count 0
-    foreach cell [get_cells -quiet [all_fanin -to $ends -only_cells -flat]] {
+    foreach cell [get_fanin -to $ends -flat -only_cells] {
       set name [get_full_name $cell]
-      set inst [[ord::get_db_block] findInst $name]
+      set inst [sta::sta_to_db_inst $cell]
       set master [$inst getMaster]
       if {[$master isBlock] || [$inst isFixed]} continue
       if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} [$master getName] -> base flavour]} continue
