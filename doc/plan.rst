@@ -440,8 +440,13 @@ and views. One SDC per mode serves both grades and takes only the core
 period from a variable, and every bound of one core period (the reset
 synchronizer's input and the crossings into the core) follows it. A flow
 change for the grade sits behind a grade setting whose 1.0 value gives
-today's flow, and an RTL change for the grade is a patch applied to a
-copy, with a placed-timing report as its reason.
+today's flow (``flow/grade_1g2.tcl`` sets the grade's values), and an RTL
+change for the grade sits behind the define ``DMAS_1G2``, which only
+``design_1g2.json`` sets. Each change has a placed-timing report as its
+reason, given below. ``make GRADE=1g2`` builds the grade in
+``build/flow_1g2``, and the 1.0 grade's synthesized netlist and placed DEF
+are unchanged by these changes (MD5 45ce81e7 and 9f1f050b, as in the
+release's rebuild).
 
 R11's slacks less 108 ps give the misses at 833 ps on the released layout:
 bank 7's address -95 ps, the accumulates from -58 ps (lane 1) to +3 ps
@@ -451,9 +456,35 @@ interleaved, so the grade first times R11's layout at 833 ps by path
 group, then puts SLVT on the running-sum and accumulate cones of all eight
 lanes (the fanout of ``product_first`` included), places each lane as one
 compact group in index order, and drives the bank address from a copy of
-the phase register at each bank or from an address stage in the patch. A
+the phase register at each bank or from an address stage. A
 later bank clock would take time from the SRAM read path and from hold at
 its inputs, so it is the last resort.
+
+Run T2 timed the released layout at 833 ps and gave the reasons for the
+grade's changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Change
+     - Where
+     - Reason in T2
+   * - Eight copies of ``read_phase``, one for each bank's address select
+     - RTL, ``DMAS_1G2``
+     - ``read_phase`` fans out to 87 select pins (240 ps), and bank 7's
+       select then travels 330 ps of wire buffers: -95 ps
+   * - Four copies of ``product_first``, each clearing nine accumulator bits
+     - RTL, ``DMAS_1G2``
+     - the 36 clear gates hang on two RVT buffers (250 ps), and every
+       lane's worst accumulate starts there: -58 ps in lane 1
+   * - SLVT on each lane's accumulate and running-sum cone, and for setup
+       repair
+     - ``loop_cone_flavour``, ``setup_only_flavours``
+     - the loops miss in seven lanes at up to -59 ps with placement alone
+
+Each copy is an instance of ``copy_register``, since synthesis would
+otherwise merge registers with equal inputs back into one.
 
 The testbench takes the core period from ``+period_ns`` (941 ps when it is
 absent), so both grades run the same bench. Note that 3,333 ps is almost

@@ -2,7 +2,8 @@
 # records: each bank's address, each lane's accumulate and running sum, and
 # the stream and control registers that miss. Reads the layout
 # (PATHS_ODB), its SS parasitics (PATHS_SPEF, or placement estimates when
-# empty) and the functional SDC, and writes the paths to PATHS_OUT.
+# empty, with PATHS_TREE=1 once the tree is built) and the functional SDC,
+# and writes the paths to PATHS_OUT.
 source flow/common.tcl
 
 set_thread_count $thread_count
@@ -14,6 +15,8 @@ if {$::env(PATHS_SPEF) ne ""} {
   read_sdc constraints/func.sdc
   read_spef $::env(PATHS_SPEF)
 } else {
+  # After the tree the SDC sets propagated clocks
+  if {[info exists ::env(PATHS_TREE)] && $::env(PATHS_TREE)} { set ::clock_tree_built 1 }
   read_sdc constraints/func.sdc
   estimate_parasitics -placement
 }
