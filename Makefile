@@ -132,8 +132,8 @@ early: ci-flow
 # The project's own checks of what the sign-off command does not measure
 own-checks: $(FLOW_DIR)/final/final.gds
 	$(PYTHON) scripts/scan_shift_sim.py --chains $(FLOW_DIR)/stitch/scan_chains.txt --odb $(FLOW_DIR)/final/final.odb
-	$(PYTHON) scripts/four_state_sim.py
-	$(PYTHON) scripts/four_state_sim.py --odb $(FLOW_DIR)/final/final.odb
+	$(PYTHON) scripts/four_state_sim.py --design $(DESIGN_JSON)
+	$(PYTHON) scripts/four_state_sim.py --design $(DESIGN_JSON) --odb $(FLOW_DIR)/final/final.odb
 	$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/final/final.def
 	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_DIR)/final/final.odb
 	$(MAKE) check-handoff

@@ -45,7 +45,11 @@ def main():
             if not path.exists():
                 raise SimulationError(f"missing {path}")
 
-        run(["iverilog", "-g2012", "-s", "four_state_tb", "-o", str(work / "four_state.vvp"), str(BENCH),
+        defines = design.get("defines") or {}
+        if isinstance(defines, dict):
+            defines = [f"{name}={value}" for name, value in defines.items()]
+        run(["iverilog", "-g2012", *[f"-D{define}" for define in defines], "-s", "four_state_tb",
+             "-o", str(work / "four_state.vvp"), str(BENCH),
              *map(str, sources)], work / "compile.log")
         run(["vvp", "-n", str(work / "four_state.vvp"),
              f"+core_period_ns={clocks['core_clk']}", f"+fabric_period_ns={clocks['hclk']}",
