@@ -67,7 +67,7 @@ $(FLOW_DIR)/synth/inputs.md5: $(DESIGN_JSON) $(RTL_FILES) flow/settings.tcl flow
 $(FLOW_DIR)/floorplan/inputs.md5: $(FLOW_DIR)/synth/inputs.md5 $(COMMON) flow/floorplan.tcl constraints/func.sdc
 $(FLOW_DIR)/pdn/inputs.md5: $(FLOW_DIR)/floorplan/inputs.md5 $(COMMON) flow/pdn.tcl
 $(FLOW_DIR)/scan/inputs.md5: $(FLOW_DIR)/pdn/inputs.md5 $(COMMON) flow/scan.tcl
-$(FLOW_DIR)/place/global.md5: $(FLOW_DIR)/scan/inputs.md5 $(COMMON) flow/global_place.tcl constraints/func.sdc
+$(FLOW_DIR)/place/global.md5: $(FLOW_DIR)/scan/inputs.md5 $(COMMON) flow/global_place.tcl flow/lane_regions.tcl constraints/func.sdc
 $(FLOW_DIR)/place/inputs.md5: $(FLOW_DIR)/place/global.md5 $(COMMON) flow/place.tcl
 $(FLOW_DIR)/groute/inputs.md5: $(FLOW_DIR)/place/inputs.md5 $(COMMON) flow/groute.tcl flow/images.tcl
 

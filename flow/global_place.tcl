@@ -28,7 +28,21 @@ insert_buffer -net [$test_mode_net getName] -buffer_cell BUFx2_ASAP7_75t_L \
   -buffer_name test_mode_buffer -net_name test_mode_buffered
 step "port buffers"
 
+if {$lane_regions} {
+  source flow/lane_regions.tcl
+  step "lane regions"
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
+
+# The regions only shape global placement. They go before repair, so that
+# its buffers, legalization and the clock tree can use the space between
+# the lanes, and the keep-out is closed again.
+if {$lane_regions} {
+  foreach {blockage density} $keepouts { $blockage setMaxDensity $density }
+  foreach group [[ord::get_db_block] getGroups] { odb::dbGroup_destroy $group }
+  foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
+}
 step "global placement"
 
 estimate_parasitics -placement

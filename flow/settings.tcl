@@ -89,6 +89,13 @@ set supply_only_layers {M8 M9}
 # Placement
 set place_density 0.62
 
+# Lane and crossbar regions in global placement, sized at this cell
+# density, with a channel of this width in um beside each lane. Off in the
+# 1.0 grade.
+set lane_regions 0
+set lane_region_density 0.5
+set lane_region_channel 2.0
+
 # Longest wire without a repeater, in um. The crossbar's select and output
 # nets cross the lane band from the bank row, and an OR4x1 driving a lane
 # register 48 um away reached 0.454 ns of slew at SS once routed (run S2a),

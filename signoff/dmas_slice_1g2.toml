@@ -120,7 +120,7 @@ says = "SLVT SHARE FAIL"
 
 [[fault]]
 patch = "tests/faults/no_pix_valid_reset.patch"
-command = "python3 scripts/four_state_sim.py"
+command = "python3 scripts/four_state_sim.py --design design_1g2.json"
 says = "FOUR STATE FAIL"
 
 [[fault]]
