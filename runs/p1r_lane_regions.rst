@@ -18,20 +18,19 @@ global placement only. It also holds a group to the bounding box of its
 region, so every region is a single box. Neither placer reads the region
 type: inclusive and exclusive regions gave the same placement.
 
-=====================  ========  ===================  ========================
-Figure (SS, estimates)  Without   Regions throughout   Regions in global
-                                                      placement only
-=====================  ========  ===================  ========================
-WNS after global, ps     -136.8               -229.1                    -209.1
-Repair buffers            2,707                4,301                     4,301
-Wirelength, um          344,207              451,082                   420,669
-Placed WNS, ps             +2.2                 +0.5                      +1.3
-Slew misses                   0                    8                         8
-Worst accumulate, ps     +330.7               +336.0                    +335.8
-Worst running sum, ps    +266.6               +309.1                    +311.3
-Worst bank address, ps    +75.2               +123.7                    +123.6
-90% of a lane, um        36-142 x 13-60        18 x 45                   18 x 45
-=====================  ========  ===================  ========================
+======================  ==============  ==================  ================================
+Figure (SS, estimates)         Without  Regions throughout  Regions in global placement only
+======================  ==============  ==================  ================================
+WNS after global, ps            -136.8              -229.1                            -209.1
+Repair buffers                   2,707               4,301                             4,301
+Wirelength, um                 344,207             451,082                           420,669
+Placed WNS, ps                    +2.2                +0.5                              +1.3
+Slew misses                          0                   8                                 8
+Worst accumulate, ps            +330.7              +336.0                            +335.8
+Worst running sum, ps           +266.6              +309.1                            +311.3
+Worst bank address, ps           +75.2              +123.7                            +123.6
+90% of a lane, um       36-142 x 13-60             18 x 45                           18 x 45
+======================  ==============  ==================  ================================
 
 .. image:: p1r_lane_regions.png
 
