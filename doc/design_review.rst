@@ -233,7 +233,9 @@ exists, and the other rows stay open until the grade's job runs them.
      - serious
      - The grade keeps the budgets of 376, 471 and 518 ps. Every port is a
        register at the pin, so the block keeps 287 ps or more inside.
-     - Open: the grade's ``sdc`` and port checks.
+     - Run T2: the grade's ``sdc`` check passes with the same budgets at
+       833 ps on the released layout. Open: the port checks on the
+       grade's own layout.
    * - G2
      - The bench set 941 ps and did not read ``+period_ns``, so at 833 ps
        the bench's period item fails, and the power run and the static
@@ -242,7 +244,8 @@ exists, and the other rows stay open until the grade's job runs them.
      - The bench takes the core period from ``+period_ns`` (941 ps when it
        is absent) before it is locked for the grade.
      - Run B1: all twelve runs pass at 941 and at 833 ps with the same
-       throughput and latency. Open: the grade's own function checks.
+       throughput and latency. The grade's function checks pass on its
+       own RTL (12 of 12 runs, 73.24 and 17).
    * - G3
      - One SDC with budgets as shares of the period meets neither grade's
        limits after rounding (50% of 941 ps is 470.5 ps, under 471), and
@@ -252,8 +255,10 @@ exists, and the other rows stay open until the grade's job runs them.
      - Only the core period comes from the mode's variable, every
        one-period bound follows it, and the budgets are the same figures
        in both grades.
-     - Open: ``sdc`` in both grades, and the 1.0 grade's final DEF
-       unchanged.
+     - Run T2: ``sdc``, ``constrained`` and ``exceptions`` pass in both
+       grades on the released layout, and the 1.0 grade's timing figures
+       are the release's exactly. Open: the 1.0 grade's final DEF from a
+       whole rebuild.
    * - G4
      - The grades collide. The new grade's views overwrite the committed
        1.0 views, and a shared RTL or flow change moves the released layout
@@ -261,12 +266,14 @@ exists, and the other rows stay open until the grade's job runs them.
      - serious
      - The grade has its own views folder, ``[[rebuilt]]`` entries and
        faults. Flow changes sit behind grade settings whose 1.0 values
-       give today's flow, and RTL changes for the grade are a patch on a
-       copy. The cell keeps its name as a drop-in replacement, since a
+       give today's flow, and RTL changes for the grade sit behind a
+       define that only the grade's design description sets. The cell keeps its name as a drop-in replacement, since a
        wrapper would rename every instance path in the SDC and the
        crossing lists.
-     - Open: ``make signoff`` of the 1.0 grade from a clean checkout
-       gives R11's final DEF byte for byte and passes ``record``.
+     - The 1.0 grade's synthesized netlist and placed DEF rebuilt with the
+       grade's changes equal the release's byte for byte. Open: ``make
+       signoff`` of the 1.0 grade from a clean checkout gives R11's final
+       DEF byte for byte and passes ``record``.
    * - G5
      - R11's layout timed at 833 ps: bank 7's address -95 ps, the
        accumulates from -58 ps (lane 1) to +3 ps (lane 7), all starting at
@@ -276,9 +283,11 @@ exists, and the other rows stay open until the grade's job runs them.
      - Time R11's layout at 833 ps first. SLVT on the loop cones of all
        eight lanes with the fanout of ``product_first``, the bank address
        from a copy of the phase register at each bank or an address stage
-       in the grade's patch, and a later bank clock only as a last resort.
-     - Open: the grade's setup at SS and the loop slack of all eight
-       lanes.
+       under the grade's define, and a later bank clock only as a last resort.
+     - Run T2 lists the misses by path group. Run P1 (copies and SLVT
+       loop cones): every loop and bank address passes after the tree on
+       estimates, and global route misses by 11.7 ps on stream inputs.
+       Open: the grade's routed setup at SS and the loop slack table.
    * - G6
      - 3,333 ps is almost exactly four periods of 833 ps, so the fabric
        clock's phase against the core clock moves about 1 ps per fabric
@@ -286,7 +295,7 @@ exists, and the other rows stay open until the grade's job runs them.
      - moderate
      - The bench sweeps the phase between the clocks on purpose.
      - Run B1: the crossing runs' phase coverage at 941 and at 833 ps
-       (bench notes). Open: the grade's own function checks.
+       (bench notes). The grade's own function checks pass.
 
 The reading did not adopt one point. It called the size goal of 100,000
 cells too kind, since sign-off allows 1.5 times the goal. The goal stays at

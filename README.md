@@ -51,9 +51,40 @@ period; the rebuild's final DEF is byte for byte REL1's and its
 `make signoff` ended SIGNOFF PASS).
 Mutants (29 of 30, 19 of 20) and coverage (99.6%, 99.5%) are as at the
 release. Release 1.0's design, layout and figures are unchanged and still
-come from commit 611a70b. The grade itself is planned (`doc/plan.rst`,
-"Speed grade at 1.2 GHz") and not built. Its review findings G2 and G6
-are covered by B1, and G1, G3, G4 and G5 stay open for its own runs.
+come from commit 611a70b. The 1.2 GHz grade is being built (next section).
+Its review findings G2 and G6 are covered by B1.
+
+## 1.2 GHz grade `dmas_slice_1g2` (not signed off)
+
+The grade is the same cell at 833 ps. It has its own design description
+(`design_1g2.json`, which sets the define `DMAS_1G2`), sign-off
+configuration (`signoff/dmas_slice_1g2.toml` with the locked
+`signoff/dmas_slice_1g2.limits.toml`), build folder (`build/flow_1g2`) and
+views folder (`views_1g2/`, still empty). Every make target takes
+`GRADE=1g2`, for example `make signoff GRADE=1g2`; `GRADE=1g0`, the
+default, is the released grade. The functional SDC takes the core period
+from `CORE_PERIOD_PS`, which each configuration's mode and the flow set.
+The grade's RTL changes sit behind `DMAS_1G2` and its flow changes behind
+the settings in `flow/grade_1g2.tcl` (`doc/plan.rst`, "Speed grade at
+1.2 GHz", gives each change and its reason).
+
+| Step | Run | Result |
+|---|---|---|
+| Release layout timed at 833 ps | T2 (`runs/t2_r11_at_833.rst`) | 257 endpoints miss at SS, worst -95.0 ps (bank 7's address), accumulates to -58.1 ps, lane 3's running sum -58.8 ps, stream inputs -91.1 ps; hold unchanged |
+| RTL and bench | `make function GRADE=1g2` at b3c5a3f | lock, design, bench, mutants, coverage PASS; 12 of 12 bench runs, 73.24 cycles per 8 pixels, latency 17 |
+| Placement | P1, commits 695cb0e and 31f28be | WNS +2.2 ps on estimates, 9.70% SLVT (5,525 loop-cone cells over the eight lanes) |
+| Clock tree | P1 | setup -7.3 ps (3 stream inputs), hold +6.2 ps; loops +46.7 to +317.1 ps, bank addresses +56.7 ps or more (estimates) |
+| Global route | P1 | 0 overflow; setup -11.7 ps (16 endpoints, `pix_ready` and `dly_valid` inputs), TNS -247.5 ps, hold +12.0 ps |
+| Lane regions | P1R (`runs/p1r_lane_regions.rst`) | compact lanes in order at placement; behind `lane_regions`, off, not routed |
+
+Open for the grade: detailed route of P1 (running), the ECO (the grade's
+ECO must reroute only what it changes, which the 1.0 ECO does not), GDS,
+views, the whole sign-off run in both modes, the power and drop at
+3.4 mW, the DRC windows, the loop slack and power tables for both grades,
+the integration notes and release 1.1. The 1.0 grade's synthesized netlist
+and placed DEF were rebuilt with all these changes and are byte for byte
+the release's (MD5 45ce81e7 and 9f1f050b); its whole `make signoff` has not
+been rerun since.
 
 ## Targets and results
 
@@ -189,9 +220,10 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff --only lock,design,bench,mutants,coverage`, the flow
-through global placement with `make check-floorplan`, and
-`signoff --early` on the placed database (about 25 minutes). Other targets:
+It runs `signoff --only lock,design,bench,mutants,coverage` for both
+grades, the 1.0 grade's flow through global placement with
+`make check-floorplan`, and `signoff --early` on the placed database
+(25 minutes in a trial on a loaded machine). Other targets:
 
 | Target | What it does |
 |---|---|
