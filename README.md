@@ -71,7 +71,7 @@ the settings in `flow/grade_1g2.tcl` (`doc/plan.rst`, "Speed grade at
 | Step | Run | Result |
 |---|---|---|
 | Release layout timed at 833 ps | T2 (`runs/t2_r11_at_833.rst`) | 257 endpoints miss at SS, worst -95.0 ps (bank 7's address), accumulates to -58.1 ps, lane 3's running sum -58.8 ps, stream inputs -91.1 ps; hold unchanged |
-| RTL and bench | `make function GRADE=1g2` at b3c5a3f | lock, design, bench, mutants, coverage PASS; 12 of 12 bench runs, 73.24 cycles per 8 pixels, latency 17 |
+| RTL and bench | `make function GRADE=1g2` on the RTL of 695cb0e (unchanged since), and in a CI trial of both grades on a clean clone (25 min) | lock, design, bench, mutants, coverage PASS; 12 of 12 bench runs, 73.24 cycles per 8 pixels, latency 17 |
 | Placement | P1, commits 695cb0e and 31f28be | WNS +2.2 ps on estimates, 9.70% SLVT (5,525 loop-cone cells over the eight lanes) |
 | Clock tree | P1 | setup -7.3 ps (3 stream inputs), hold +6.2 ps; loops +46.7 to +317.1 ps, bank addresses +56.7 ps or more (estimates) |
 | Global route | P1 | 0 overflow; setup -11.7 ps (16 endpoints, `pix_ready` and `dly_valid` inputs), TNS -247.5 ps, hold +12.0 ps |
