@@ -26,6 +26,7 @@ Tree, before repair        -113.1  -3,507.3     -65.4
 Tree, repaired               -7.3     -13.0      +6.2
 Global route, before        -73.1    -317.9     -71.1
 Global route, repaired      -11.7    -247.5     +12.0         0
+Detailed route               -4.2      -8.4      -9.8         0
 ======================  =========  ========  ========  ========
 
 After the tree, on placement estimates with the clocks propagated
@@ -45,6 +46,20 @@ by up to 11.7 ps. Their capture clocks arrive before the mean arrival that
 the budgets count from. Global route has no overflow, and design area
 after the tree is 20,169 um2 (55%).
 
-Not yet run: detailed route (started after global route), the ECO, GDS,
-and every sign-off check on this layout. The figures above are the flow's
-own estimates at SS.
+Detailed route took 75 minutes on 14 threads and ended with no violation
+and no antenna fault. The flow's extraction of the routed block reads::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    worst slack max -4.2
+    worst slack min -9.8
+    tns max -8.4
+    Design area 20224 um^2 56% utilization.
+
+Setup misses by 4.2 ps on two paths into bank 4's address, from
+``u_delay_front.read_address[51]``. Hold misses at FF by up to 9.8 ps
+from the echo stage's ``beat`` registers into its ``bank_write_data``
+registers, whose gated clock arrives 91 ps after the launching one, with
+one HB4xp67 already on each path.
+
+Not yet run: the ECO, GDS, and every sign-off check on this layout. The
+figures above are the flow's own, at SS for setup and at FF for hold.

@@ -30,5 +30,5 @@ r11,2026-12-22,532b847 (flow e13ec8d; ECO e40e98c and 532b847),"closure layout: 
 rel1,2026-12-23,611a70b,"release 1.0: make signoff from a clean checkout (synthesis to GDS, ECO, views, own checks, whole sign-off): SIGNOFF PASS; signoff run --release: SIGNOFF PASS, 31 checks; final DEF identical to R11",+13.0 ps (SS),0.0 ps,+3.6 ps (shift FF),0,"0 router violations; DRC and LVS clean (fifteen more DRC draws on R11 pass, 249 of 384 windows)","19982 um2 (cells 8746, banks 11236; 55.3%)"
 b1,2026-12-23,ed38283,"testbench only: 12 of 12 RTL runs pass at 0.941 and at 0.833 ns (73.24 cycles per 8 pixels, latency 17 at both); synthesised and final netlists of a clean rebuild (final DEF identical to REL1, its make signoff SIGNOFF PASS) 48 of 48 gate-level runs each at each period",not timed,not timed,not timed,not run,not run,not recorded
 t2,2026-12-23,695cb0e (configuration and SDC of the grade; layout of REL1),"release layout timed at 833 ps with the grade's configuration (signoff --only timing): 257 endpoints miss at SS in func, hold unchanged; with the 1.0 configuration the release's figures exactly",-95.0 ps (SS),-9663.5 ps,+3.6 ps (shift FF),not run,not run,19982 um2
-p1,2026-12-23,31f28be,"1.2 GHz grade, first run (phase and clear copies, SLVT loop cones): placement +2.2 ps on estimates with 9.70% SLVT; after the tree -7.3 ps, hold +6.2 ps; global route repaired -11.7 ps (stream inputs); detailed route running",-11.7 ps (global route),-247.5 ps,+12.0 ps,0,not run,"20169 um2 after the tree (55%)"
+p1,2026-12-23,31f28be,"1.2 GHz grade, first run (phase and clear copies, SLVT loop cones): placement +2.2 ps on estimates with 9.70% SLVT; after the tree -7.3 ps, hold +6.2 ps; global route repaired -11.7 ps (stream inputs), 0 overflow; detailed route 0 violations, flow extraction -4.2 ps setup and -9.8 ps hold at FF; no ECO or sign-off yet",-4.2 ps (routed),-8.4 ps,-9.8 ps (FF),0,0 router violations,"20224 um2 (56%)"
 p1r,2026-12-23,b3c5a3f,"lane and crossbar regions in global placement on P1's scan database: compact lanes in order, placed +1.3 ps on estimates, 22% more wire, 1,594 more buffers; not routed",+1.3 ps (placement),0.0 ps,not run,not run,not run,19652 um2

@@ -75,9 +75,10 @@ the settings in `flow/grade_1g2.tcl` (`doc/plan.rst`, "Speed grade at
 | Placement | P1, commits 695cb0e and 31f28be | WNS +2.2 ps on estimates, 9.70% SLVT (5,525 loop-cone cells over the eight lanes) |
 | Clock tree | P1 | setup -7.3 ps (3 stream inputs), hold +6.2 ps; loops +46.7 to +317.1 ps, bank addresses +56.7 ps or more (estimates) |
 | Global route | P1 | 0 overflow; setup -11.7 ps (16 endpoints, `pix_ready` and `dly_valid` inputs), TNS -247.5 ps, hold +12.0 ps |
+| Detailed route | P1 | 75 min on 14 threads, 0 violations, 0 antenna faults; flow extraction: setup -4.2 ps (bank 4's address), TNS -8.4 ps, hold -9.8 ps at FF (echo stage write data) |
 | Lane regions | P1R (`runs/p1r_lane_regions.rst`) | compact lanes in order at placement; behind `lane_regions`, off, not routed |
 
-Open for the grade: detailed route of P1 (running), the ECO (the grade's
+Open for the grade: the ECO on P1's routed block (the grade's
 ECO must reroute only what it changes, which the 1.0 ECO does not), GDS,
 views, the whole sign-off run in both modes, the power and drop at
 3.4 mW, the DRC windows, the loop slack and power tables for both grades,
