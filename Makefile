@@ -112,16 +112,20 @@ include flow/backend.mk
 SIGNOFF ?= signoff
 CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: test function function-grades early own-checks check-handoff signoff
+.PHONY: test function function-grades check-copies early own-checks check-handoff signoff
 
 # The grades differ in their design description (core period and RTL
 # defines), so each grade's function checks run; the flow checks run on the
 # grade that GRADE names.
-test: function-grades ci-flow early
+test: function-grades check-copies ci-flow early
 
 function-grades:
 	$(MAKE) function GRADE=1g0
 	$(MAKE) function GRADE=1g2
+
+# Formal proofs that the 1.2 GHz grade's register copies keep the 1.0 function
+check-copies:
+	$(PYTHON) scripts/check_copies.py --threads 4
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only $(CHECKS) --out $(SIGNOFF_DIR)/function

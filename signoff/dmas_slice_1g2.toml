@@ -134,3 +134,8 @@ name = "pin_in_keepout"
 build = "sed -i '/^  PIN pix_valid/,/^  END pix_valid/s/RECT .*/RECT  235.102 127.056 235.602 127.088 ;/' views_1g2/dmas_slice.lef"
 command = "make check-handoff GRADE=1g2"
 says = "FAIL keep-out"
+
+[[fault]]
+patch = "tests/faults/phase_copy_enable.patch"
+command = "python3 scripts/check_copies.py"
+says = "COPY CHECK FAIL"

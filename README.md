@@ -78,6 +78,11 @@ the settings in `flow/grade_1g2.tcl` (`doc/plan.rst`, "Speed grade at
 | Detailed route | P1 | 75 min on 14 threads, 0 violations, 0 antenna faults; flow extraction: setup -4.2 ps (bank 4's address), TNS -8.4 ps, hold -9.8 ps at FF (echo stage write data) |
 | Lane regions | P1R (`runs/p1r_lane_regions.rst`) | compact lanes in order at placement; behind `lane_regions`, off, not routed |
 
+The proofs in `tests/formal` (`make check-copies`, part of `make test`,
+18 s) show that the phase and clear copies leave the function of the
+released RTL unchanged; a copy loading on the wrong enable
+(`tests/faults/phase_copy_enable.patch`) fails them.
+
 Open for the grade: the ECO on P1's routed block (the grade's
 ECO must reroute only what it changes, which the 1.0 ECO does not), GDS,
 views, the whole sign-off run in both modes, the power and drop at
