@@ -20,6 +20,8 @@ DESIGN_JSON ?= design_1g2.json
 CONFIG := signoff/dmas_slice_1g2.toml
 HANDOFF_VIEWS ?= views_1g2
 GRADE_SETTINGS := flow/grade_1g2.tcl
+# The grade's ECO reroutes only what it changes, which its own check shows
+ECO_DIFF := 1
 else
 $(error GRADE is 1g0 or 1g2, not $(GRADE))
 endif
@@ -112,12 +114,12 @@ include flow/backend.mk
 SIGNOFF ?= signoff
 CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: test function function-grades check-copies early own-checks check-handoff signoff
+.PHONY: test function function-grades check-copies check-eco-diff early own-checks check-handoff signoff
 
 # The grades differ in their design description (core period and RTL
 # defines), so each grade's function checks run; the flow checks run on the
 # grade that GRADE names.
-test: function-grades check-copies ci-flow early
+test: function-grades check-copies check-eco-diff ci-flow early
 
 function-grades:
 	$(MAKE) function GRADE=1g0
@@ -126,6 +128,14 @@ function-grades:
 # Formal proofs that the 1.2 GHz grade's register copies keep the 1.0 function
 check-copies:
 	$(PYTHON) scripts/check_copies.py --threads 4
+
+# The incremental ECO's own check, on a case it must pass and one it must fail
+ECO_CASES := tests/cases/eco_diff
+check-eco-diff:
+	$(PYTHON) scripts/eco_diff.py --before $(ECO_CASES)/before.def --after $(ECO_CASES)/after_good.def --rerouted $(ECO_CASES)/rerouted_nets.txt
+	@if $(PYTHON) scripts/eco_diff.py --before $(ECO_CASES)/before.def --after $(ECO_CASES)/after_bad.def \
+	  --rerouted $(ECO_CASES)/rerouted_nets.txt; then echo "check-eco-diff: the bad case passed"; exit 1; \
+	  else echo "check-eco-diff: the bad case fails, as it must"; fi
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only $(CHECKS) --out $(SIGNOFF_DIR)/function
@@ -140,6 +150,10 @@ own-checks: $(FLOW_DIR)/final/final.gds
 	$(PYTHON) scripts/four_state_sim.py --design $(DESIGN_JSON) --odb $(FLOW_DIR)/final/final.odb
 	$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/final/final.def
 	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_DIR)/final/final.odb
+ifeq ($(ECO_DIFF),1)
+	$(PYTHON) scripts/eco_diff.py --before $(FLOW_DIR)/route/route.def --after $(FLOW_DIR)/final/final.def \
+	  --rerouted $(FLOW_DIR)/eco/rerouted_nets.txt
+endif
 	$(MAKE) check-handoff
 
 # The committed hand-off views, read as the top level reads them

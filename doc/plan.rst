@@ -491,3 +491,22 @@ absent), so both grades run the same bench. Note that 3,333 ps is almost
 exactly four periods of 833 ps, so the fabric clock's phase against the
 core clock moves only about 1 ps per fabric cycle. The bench therefore
 sweeps that phase on purpose in its crossing runs.
+
+The grade's timing ECO reroutes only the nets that it changes
+(``eco_incremental``, 0 in the 1.0 grade, whose ECO unwires every signal
+net and routes the block again from its guides, so that its result is no
+longer the layout that was analysed before it). The repair step finds the
+changed nets by their pins and by the cells on them (added, resized or
+moved), takes their wires off and writes the patched layout as a DEF.
+``flow/eco_route.tcl`` then reads that DEF in a session of its own, turns
+every other routed net into a special net with its shapes as special
+wires, so that both routers take them as fixed, routes the changed nets,
+and splices their wiring into the patched DEF line for line. The spliced
+layout is then read whole and checked by the router's own check, because
+the router does not check every rule against the held shapes (on a trial
+block, corner spacing between a rerouted clock net and two held nets
+passed in the routing session and failed in the whole-block check). A
+marker between a rerouted net and a held one, or a pin left without access,
+adds that held net to the rerouted set for the next attempt, and the log
+names each one. ``scripts/eco_diff.py`` compares the routed DEF with the
+final one and fails when any net outside the rerouted list differs.

@@ -23,7 +23,7 @@ $(FLOW_DIR)/stitch/inputs.md5: $(FLOW_DIR)/place/inputs.md5 $(COMMON) flow/scan_
 $(FLOW_DIR)/cts/inputs.md5: $(FLOW_DIR)/stitch/inputs.md5 $(COMMON) flow/cts.tcl constraints/func.sdc
 $(FLOW_DIR)/route/global.md5: $(FLOW_DIR)/cts/inputs.md5 $(COMMON) flow/route.tcl
 $(FLOW_DIR)/route/inputs.md5: $(FLOW_DIR)/route/global.md5 $(COMMON) flow/route.tcl
-$(FLOW_DIR)/eco/inputs.md5: $(FLOW_DIR)/route/inputs.md5 $(COMMON) flow/eco.tcl constraints/func.sdc
+$(FLOW_DIR)/eco/inputs.md5: $(FLOW_DIR)/route/inputs.md5 $(COMMON) flow/eco.tcl flow/eco_route.tcl constraints/func.sdc
 $(FLOW_DIR)/final/inputs.md5: $(FLOW_DIR)/eco/inputs.md5 $(COMMON) flow/finish.tcl flow/final_pictures.tcl flow/unit_picture.tcl
 $(FLOW_DIR)/views/inputs.md5: $(FLOW_DIR)/final/inputs.md5 $(COMMON) flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
@@ -53,6 +53,7 @@ $(FLOW_DIR)/route/route.odb: $(FLOW_DIR)/route/inputs.md5 $(FLOW_DIR)/route/glob
 $(FLOW_DIR)/eco/eco.odb: $(FLOW_DIR)/eco/inputs.md5 $(FLOW_DIR)/route/route.odb
 	$(call run_stage,eco extraction,$(@D)/extract.log,ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco repair,$(@D)/repair.log,THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco route,$(@D)/route.log,THREADS=$(ROUTE_THREADS) ECO_STEP=route $(OPENROAD) flow/eco_route.tcl)
 
 $(FLOW_DIR)/final/final.gds: $(FLOW_DIR)/final/inputs.md5 $(FLOW_DIR)/eco/eco.odb
 	$(call run_stage,final,$(@D)/final.log,KLAYOUT="$(KLAYOUT)" $(OPENROAD) flow/finish.tcl)

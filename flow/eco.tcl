@@ -32,6 +32,8 @@ foreach corner $corners {
 }
 
 if {$eco_step eq "repair"} {
+  # Outputs of an earlier repair, so that none is taken for this one's
+  file delete -force $out/eco.odb $out/touched_nets.txt $out/patched.def $out/rerouted_nets.txt
   set file [open $out/verdict.txt]
   set verdict [string trim [read $file]]
   close $file
@@ -294,6 +296,24 @@ foreach inst [$block getInsts] {
 }
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+# The incremental ECO finds the nets it changed by their pins and by the
+# cells on them
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
+  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  return [lsort $pins]
+}
+proc inst_place {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+if {$eco_incremental} {
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set nets_before [$net getName] [net_pins $net] }
+  }
+  set insts_before [dict create]
+  foreach inst [$block getInsts] { dict set insts_before [$inst getName] [inst_place $inst] }
+}
 
 global_route -start_incremental
 # Slew and capacitance first, on the routed parasitics; test_mode is freed
@@ -312,6 +332,45 @@ detailed_placement
 foreach inst $kept { $inst setPlacementStatus PLACED }
 check_placement -verbose
 step "repair"
+
+# Incremental: a net is changed where its pins differ, where it is new, or
+# where a cell on it was added, resized or moved. Those nets lose their
+# wires and are routed again by flow/eco_route.tcl with every other wire
+# held; the patched layout goes to it as a DEF.
+if {$eco_incremental} {
+  set moved [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne [inst_place $inst]} {
+      dict set moved $name 1
+    }
+  }
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [net_pins $net]
+    set hit [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    if {!$hit} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} { set hit 1; break }
+      }
+    }
+    if {!$hit} continue
+    # A changed net of one pin keeps no wire and needs no route
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {[llength $pins] > 1} { lappend changed $net }
+  }
+  global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+  set file [open $out/touched_nets.txt w]
+  foreach net $changed { puts $file [$net getName] }
+  close $file
+  write_def $out/patched.def
+  puts "ECO: [dict size $moved] cells added, resized or moved, [llength $changed] nets to route again with every other wire held"
+  step "patched layout"
+  exit
+}
 
 # Nets whose pins changed lose their wires, so the router takes them again
 set touched {}

@@ -11,3 +11,7 @@ set vt_flavours {L R SL}
 lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set setup_only_flavours {SL}
 set loop_cone_flavour SL
+
+# The ECO reroutes only the nets that it changes, so that the routed layout
+# it repairs is the one that was analysed before it
+set eco_incremental 1

@@ -121,6 +121,12 @@ set layer_adjustment 0.25
 set setup_margin 15
 set hold_margin 12
 
+# Timing ECO on the routed block. 0: every signal net loses its wires and
+# the detailed router takes the block again from its guides (the 1.0 grade's
+# flow). 1: only the nets whose pins the ECO changed are routed again, with
+# every other wire held as it was analysed (flow/eco.tcl).
+set eco_incremental 0
+
 # Speed grade. Every setting above is the 1.0 grade's flow as released; the
 # 1.2 GHz grade's file changes only what its placed timing gave a reason for
 # (doc/plan.rst, "Speed grade at 1.2 GHz"), and each stage reads the grade's

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Worst setup slack into each lane's accumulate loops, from a sign-off run."""
+"""Worst setup or hold slack into each lane's accumulate loops, from a sign-off run.
+
+Reads timing/MODE/CORNER/sta.tsv of the run; fails when a lane's loop has
+no slack of that check there.
+"""
 import argparse
 import re
 import sys
@@ -13,6 +17,7 @@ def main():
     parser.add_argument("run", help="a signoff run folder")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="SS")
+    parser.add_argument("--check", default="setup", choices=["setup", "hold"])
     args = parser.parse_args()
 
     path = Path(args.run) / "timing" / args.mode / args.corner / "sta.tsv"
@@ -20,7 +25,7 @@ def main():
     worst = {}
     for line in path.read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] != "slack" or fields[2] != "setup":
+        if fields[0] != "slack" or fields[2] != args.check:
             continue
         match = pattern.match(fields[5])
         if not match:
@@ -31,9 +36,9 @@ def main():
             worst[key] = (slack, fields[5], fields[6])
     missing = [(lane, loop) for lane in range(8) for loop in LOOPS if (lane, loop) not in worst]
     if missing:
-        sys.exit(f"no setup slack for {missing} in {path}")
+        sys.exit(f"no {args.check} slack for {missing} in {path}")
 
-    print(f"Setup slack into the accumulate loops, {args.mode} at {args.corner} (ps)")
+    print(f"{args.check.capitalize()} slack into the accumulate loops, {args.mode} at {args.corner} (ps)")
     print(f"{'lane':>4}  {'loop':20} {'slack':>7}  endpoint, from")
     for lane in range(8):
         for loop, title in LOOPS.items():

@@ -23,15 +23,36 @@ def read_text(path):
         return text.read()
 
 
-def def_cells(text):
-    """Masters of the DEF's components, one entry per instance."""
+def def_components(text):
+    """(instance, master) of each of the DEF's components."""
     section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
     if not section:
         raise ParseError("no COMPONENTS section")
-    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(2), re.M)
-    if len(masters) != int(section.group(1)):
-        raise ParseError(f"COMPONENTS declares {section.group(1)} and lists {len(masters)}")
-    return Counter(masters)
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)
+    if len(components) != int(section.group(1)):
+        raise ParseError(f"COMPONENTS declares {section.group(1)} and lists {len(components)}")
+    return components
+
+
+def def_cells(text):
+    """Masters of the DEF's components, one entry per instance."""
+    return Counter(master for _, master in def_components(text))
+
+
+LANE = re.compile(r"^lanes\\?\[(\d+)\\?\]\.")
+
+
+def lane_shares(components):
+    """SLVT cells and logic cells of each lane, by instance name."""
+    lanes = {}
+    for name, master in components:
+        lane = LANE.match(name)
+        flavour = STANDARD_CELL.search(master)
+        if not lane or not flavour or PHYSICAL_ONLY.match(master):
+            continue
+        slvt, total = lanes.get(int(lane.group(1)), (0, 0))
+        lanes[int(lane.group(1))] = (slvt + (flavour.group(1) == "SL"), total + 1)
+    return lanes
 
 
 def verilog_cells(text, top):
@@ -85,8 +106,10 @@ def main():
 
     try:
         text = read_text(args.design)
+        lanes = {}
         if re.search(r"^\s*COMPONENTS\s+\d+\s*;", text, re.M):
             cells = def_cells(text)
+            lanes = lane_shares(def_components(text))
         elif re.search(r"^\s*module\s", text, re.M):
             cells = verilog_cells(text, args.top)
         else:
@@ -116,6 +139,11 @@ def main():
     print(f"Not counted: {physical} physical-only cells, "
           f"{sum(others.values())} others ({', '.join(f'{cell} x{count}' for cell, count in sorted(others.items())) or 'none'})")
 
+    if lanes:
+        print("SLVT by lane (cells named lanes[N].*):")
+        for lane in sorted(lanes):
+            slvt, count = lanes[lane]
+            print(f"  lane {lane}: {slvt:6d} of {count:6d} cells, {100.0 * slvt / count:6.2f}%")
     if total == 0:
         print(f"SLVT SHARE FAIL: {args.design}: no standard cell found")
         return 1

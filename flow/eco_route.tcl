@@ -1,0 +1,396 @@
+# Incremental routing of the timing ECO (stage eco, setting eco_incremental)
+#
+# The repair step (flow/eco.tcl) leaves eco/patched.def: the routed block
+# with the ECO's cells placed and the wires taken off every net whose pins
+# it changed, listed in eco/touched_nets.txt. Only those nets are routed
+# again here; every other wire stays as it was analysed before the ECO.
+#
+# ECO_STEP=route runs the attempts, each in a session of its own, then
+# splices the rerouted nets into the patched DEF and builds eco.odb from it.
+# ECO_STEP=attempt reads the patched DEF, makes every other routed net
+# special with its shapes as special wires, so that the routers take them as
+# fixed, routes the changed nets, and writes their wiring in a DEF.
+#
+# An attempt can fail two ways, and each widens the set of rerouted nets by
+# the fewest held nets that explain it:
+# - the router finds a pin without an access point (DRT-1231): the held
+#   nets whose shapes cross that pin's cell are routed too;
+# - a marker remains between a rerouted net and a held one: that held net
+#   is routed too.
+# The nets so added are listed in eco/extra_nets.txt and in the log.
+source flow/common.tcl
+
+set eco_step $::env(ECO_STEP)
+set out [stage_dir eco]
+set max_attempts 5
+
+proc read_names {file} {
+  if {![file exists $file]} { return {} }
+  set handle [open $file]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  return [lsearch -all -inline -not -exact $names ""]
+}
+
+proc write_names {file names} {
+  set handle [open $file w]
+  foreach name $names { puts $handle $name }
+  close $handle
+}
+
+proc read_layout {def} {
+  global tech_lef cell_lefs sram_lef
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  read_lef $sram_lef
+  read_def $def
+}
+
+# A routed net's wires become special wires of the same shapes: segments as
+# rectangles, vias as vias at their points
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set count 0
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {$via eq "NULL"} { error "ECO route: via of [$net getName] without a definition" }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr count
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  if {!$count} { error "ECO route: no shapes read from the wires of [$net getName]" }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  return $count
+}
+
+# Held nets with a special shape over an instance's outline, on the layers
+# that reach its pins
+proc nets_over_inst {inst} {
+  global block
+  set box [$inst getBBox]
+  set found {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox xMax] < [$box xMin] || [$sbox xMin] > [$box xMax]
+            || [$sbox yMax] < [$box yMin] || [$sbox yMin] > [$box yMax]} continue
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+if {$eco_step eq "attempt"} {
+  set_thread_count $thread_count
+  read_layout $out/patched.def
+  set block [ord::get_db_block]
+  set touched [read_names $out/touched_nets.txt]
+  set extra [read_names $out/extra_nets.txt]
+  set rerouted [dict create]
+  foreach name [concat $touched $extra] { dict set rerouted $name 1 }
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "ECO route: changed net $name not in the patched layout" }
+    if {[$net getWire] ne "NULL"} { error "ECO route: changed net $name still has wires" }
+  }
+  # Every signal net outside the set is held: with its wires as special
+  # wires, or, where it has none (a net of one pin), as a special net the
+  # routers skip
+  set held 0
+  set shapes 0
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $rerouted $name]} {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr freed }
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      $net setSpecial
+      continue
+    }
+    incr shapes [hold_net $net]
+    incr held
+  }
+  puts "ECO route: [llength $touched] changed nets and [llength $extra] more to route, $freed of them unwired here; $held nets held with $shapes shapes"
+
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+  set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
+  global_route -allow_congestion -congestion_report_file $out/congestion_eco_route.rpt
+  step "global route"
+  set failed [catch {tee -variable messages [list detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1]} result]
+  if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
+    if {![llength $pins]} { error "ECO route: detailed route failed: $result" }
+    set blocked {}
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "ECO route: no instance for pin $pin" }
+      set nets [nets_over_inst $inst]
+      puts "ECO route: pin $pin without access, held nets over its cell: $nets"
+      lappend blocked {*}$nets
+    }
+    write_names $out/attempt_result.txt [concat access [lsort -unique $blocked]]
+    exit
+  }
+  step "detailed route"
+
+  # Markers left between a rerouted net and a held one name the held net.
+  # The router's report gives each marker's sources on a line "srcs:", nets
+  # as net:NAME.
+  set handle [open $out/eco_route_drc.rpt]
+  set report [read $handle]
+  close $handle
+  set markers [regexp -all -line -inline {^violation type:.*$} $report]
+  set sources [regexp -all -line -inline {^\s*srcs:.*$} $report]
+  if {[llength $sources] != [llength $markers]} {
+    error "ECO route: [llength $markers] markers and [llength $sources] source lines in $out/eco_route_drc.rpt"
+  }
+  set blocking {}
+  set unexplained 0
+  foreach line $sources {
+    set held_nets {}
+    set routed_nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "ECO route: marker names unknown net $name" }
+      if {[$net getSigType] in {POWER GROUND}} continue
+      if {[$net isSpecial]} { lappend held_nets $name } else { lappend routed_nets $name }
+    }
+    if {[llength $routed_nets] && [llength $held_nets]} {
+      lappend blocking {*}$held_nets
+    } else {
+      incr unexplained
+    }
+  }
+  puts "ECO route: [llength $markers] markers, [llength [lsort -unique $blocking]] held nets in markers with rerouted ones, $unexplained other markers"
+  if {[llength $blocking]} {
+    write_names $out/attempt_result.txt [concat markers [lsort -unique $blocking]]
+    exit
+  }
+  if {$unexplained} {
+    write_names $out/attempt_result.txt [list failed]
+    error "ECO route: $unexplained markers that no held net explains, see $out/eco_route_drc.rpt"
+  }
+  write_def $out/rerouted.def
+  write_names $out/attempt_result.txt [list routed]
+  exit
+}
+
+# Splice: the rerouted nets' entries from the attempt's DEF replace theirs in
+# the patched DEF, and the vias the router made there are added. Every
+# other line of the patched DEF is kept as it is.
+proc def_sections {file} {
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  return $lines
+}
+
+# Entries of the NETS section by name, each the list of its lines, and the
+# line numbers where the section's entries start and end
+proc net_entries {lines} {
+  set start [lsearch -regexp $lines {^NETS [0-9]+ ;}]
+  set end [lsearch -start $start -exact $lines "END NETS"]
+  if {$start < 0 || $end < 0} { error "ECO route: no NETS section" }
+  set entries [dict create]
+  set name ""
+  for {set i [expr {$start + 1}]} {$i < $end} {incr i} {
+    set line [lindex $lines $i]
+    if {[regexp {^\s*- (\S+)} $line -> found]} {
+      if {$name ne ""} { error "ECO route: net $name has no end before $found" }
+      set name $found
+      set entry {}
+    }
+    if {$name eq ""} { error "ECO route: line outside a net entry: $line" }
+    lappend entry $line
+    if {[regexp {;\s*$} $line]} {
+      dict set entries $name $entry
+      set name ""
+    }
+  }
+  return [list $entries $start $end]
+}
+
+proc via_entries {lines} {
+  set start [lsearch -regexp $lines {^VIAS [0-9]+ ;}]
+  if {$start < 0} { return [list [dict create] -1 -1] }
+  set end [lsearch -start $start -exact $lines "END VIAS"]
+  set entries [dict create]
+  set name ""
+  for {set i [expr {$start + 1}]} {$i < $end} {incr i} {
+    set line [lindex $lines $i]
+    if {[regexp {^\s*- (\S+)} $line -> found]} { set name $found; set entry {} }
+    lappend entry $line
+    if {[regexp {;\s*$} $line]} { dict set entries $name $entry; set name "" }
+  }
+  return [list $entries $start $end]
+}
+
+proc splice {extra} {
+  global out
+  set patched [def_sections $out/patched.def]
+  set rerouted [def_sections $out/rerouted.def]
+  lassign [net_entries $patched] patched_nets nets_start nets_end
+  lassign [net_entries $rerouted] rerouted_nets
+  set touched [read_names $out/touched_nets.txt]
+  set names [lsort -unique [concat $touched $extra]]
+  foreach name $names {
+    if {![dict exists $rerouted_nets $name]} { error "ECO route: $name is not routed in the attempt's DEF" }
+    if {![dict exists $patched_nets $name]} { error "ECO route: $name is not in the patched DEF" }
+    if {![regexp {\+ ROUTED } [join [dict get $rerouted_nets $name]]]} {
+      error "ECO route: $name has no wiring in the attempt's DEF"
+    }
+    dict set patched_nets $name [dict get $rerouted_nets $name]
+  }
+  lassign [via_entries $patched] patched_vias vias_start vias_end
+  lassign [via_entries $rerouted] rerouted_vias
+  set new_vias {}
+  dict for {name entry} $rerouted_vias {
+    if {![dict exists $patched_vias $name]} {
+      lappend new_vias {*}$entry
+    } elseif {[dict get $patched_vias $name] ne $entry} {
+      error "ECO route: via $name differs between the patched and the rerouted DEF"
+    }
+  }
+  set spliced [lrange $patched 0 $nets_start]
+  foreach {name entry} $patched_nets { lappend spliced {*}$entry }
+  lappend spliced {*}[lrange $patched $nets_end end]
+  if {[llength $new_vias]} {
+    if {$vias_start < 0} { error "ECO route: the router made vias and the patched DEF has no VIAS section" }
+    set count [expr {[dict size $patched_vias] + [llength [lsearch -all -regexp $new_vias {^\s*- }]]}]
+    set spliced [concat [lrange $spliced 0 [expr {$vias_start - 1}]] [list "VIAS $count ;"] \
+      [lrange $spliced [expr {$vias_start + 1}] [expr {$vias_end - 1}]] $new_vias [lrange $spliced $vias_end end]]
+  }
+  set handle [open $out/eco.def w]
+  puts -nonewline $handle [join $spliced "\n"]
+  close $handle
+  write_names $out/rerouted_nets.txt $names
+  puts "ECO route: [llength $touched] changed nets and [llength $extra] held nets routed again, [llength [lsearch -all -regexp $new_vias {^\s*- }]] new vias, spliced into $out/eco.def"
+}
+
+# ECO_STEP=check: the spliced layout read whole, with the router's own check
+# over the block. The router in an attempt takes the held shapes as fixed
+# and does not check every rule against them (corner spacing to a held wire
+# passed there and failed here on a trial block), so this check decides.
+# Each marker's held nets are routed again in the next attempt; a clean
+# block is checked for antennas and saved as the stage's database.
+if {$eco_step eq "check"} {
+  set_thread_count $thread_count
+  read_layout $out/eco.def
+  set block [ord::get_db_block]
+  drt::check_drc -output_file $out/eco_check_drc.rpt
+  set handle [open $out/eco_check_drc.rpt]
+  set report [read $handle]
+  close $handle
+  set markers [regexp -all -line -inline {^violation type:.*$} $report]
+  set sources [regexp -all -line -inline {^\s*srcs:.*$} $report]
+  if {[llength $sources] != [llength $markers]} {
+    error "ECO route: [llength $markers] markers and [llength $sources] source lines in $out/eco_check_drc.rpt"
+  }
+  set rerouted [dict create]
+  foreach name [read_names $out/rerouted_nets.txt] { dict set rerouted $name 1 }
+  set held_nets {}
+  set unexplained 0
+  foreach line $sources {
+    set found 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "ECO route: marker names unknown net $name" }
+      if {[$net isSpecial]} continue
+      if {![dict exists $rerouted $name]} { lappend held_nets $name }
+      incr found
+    }
+    if {!$found} { incr unexplained }
+  }
+  set held_nets [lsort -unique $held_nets]
+  puts "ECO route: router check of the spliced block, [llength $markers] markers, [llength $held_nets] held nets in them, $unexplained with no signal net"
+  if {$unexplained} {
+    write_names $out/check_result.txt [list failed]
+    error "ECO route: $unexplained markers with no signal net in the spliced block, see $out/eco_check_drc.rpt"
+  }
+  if {[llength $markers]} {
+    if {![llength $held_nets]} {
+      write_names $out/check_result.txt [list failed]
+      error "ECO route: [llength $markers] markers on rerouted nets alone, see $out/eco_check_drc.rpt"
+    }
+    write_names $out/check_result.txt [concat markers $held_nets]
+    exit
+  }
+  check_antennas -report_file $out/eco_antennas.rpt
+  save_stage eco
+  write_names $out/check_result.txt [list clean]
+  exit
+}
+
+if {$eco_step ne "route"} { error "ECO route: unknown step $eco_step" }
+if {!$eco_incremental} {
+  puts "ECO route: the ECO reroutes the whole block in this grade (flow/eco.tcl)"
+  exit
+}
+if {![file exists $out/touched_nets.txt]} {
+  puts "ECO route: no repair, the routed database passed unchanged"
+  write_names $out/rerouted_nets.txt {}
+  exit
+}
+step start
+
+# Attempts, each routed in a session of its own from the same patched DEF,
+# spliced, and checked whole in another
+proc run_session {step log result_file} {
+  file delete -force $result_file
+  set status [catch {exec env ECO_STEP=$step openroad -no_init -exit flow/eco_route.tcl > $log 2>@1}]
+  set result [read_names $result_file]
+  if {![llength $result]} {
+    error "ECO route: $step session gave no result (status $status): [exec tail -n 20 $log]"
+  }
+  if {$status && [lindex $result 0] eq "failed"} {
+    error "ECO route: $step session failed: [exec tail -n 20 $log]"
+  }
+  return $result
+}
+
+set extra {}
+for {set attempt 1} {1} {incr attempt} {
+  write_names $out/extra_nets.txt $extra
+  file delete -force $out/rerouted.def $out/eco.def
+  set result [run_session attempt $out/route_attempt$attempt.log $out/attempt_result.txt]
+  puts "ECO route: attempt $attempt with [llength $extra] held nets rerouted too: route [lindex $result 0]"
+  if {[lindex $result 0] eq "routed"} {
+    splice $extra
+    set result [run_session check $out/check_attempt$attempt.log $out/check_result.txt]
+    puts "ECO route: attempt $attempt, check of the spliced block: [lindex $result 0]"
+    if {[lindex $result 0] eq "clean"} break
+  }
+  if {[lindex $result 0] ni {access markers} || [llength $result] < 2} {
+    error "ECO route: attempt $attempt ended with $result"
+  }
+  set more [lrange $result 1 end]
+  foreach name $more { puts "ECO route: held net $name routed again ([lindex $result 0])" }
+  set extra [lsort -unique [concat $extra $more]]
+  if {$attempt >= $max_attempts} { error "ECO route: no clean route after $attempt attempts" }
+}
+puts "ECO route: [llength [read_names $out/touched_nets.txt]] changed nets and [llength $extra] held nets routed again, every other wire as routed"
+step "attempts"
