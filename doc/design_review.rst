@@ -287,7 +287,9 @@ exists, and the other rows stay open until the grade's job runs them.
      - Run T2 lists the misses by path group. Run P1 (copies and SLVT
        loop cones): every loop and bank address passes after the tree on
        estimates, and global route misses by 11.7 ps on stream inputs.
-       Open: the grade's routed setup at SS and the loop slack table.
+       Run P2 (the same flow by ``make``): routed -4.2 ps setup at SS and
+       -9.8 ps hold at FF on the flow's extraction, before the ECO.
+       Open: the grade's signed-off setup at SS and the loop slack table.
    * - G6
      - 3,333 ps is almost exactly four periods of 833 ps, so the fabric
        clock's phase against the core clock moves about 1 ps per fabric
@@ -296,6 +298,19 @@ exists, and the other rows stay open until the grade's job runs them.
      - The bench sweeps the phase between the clocks on purpose.
      - Run B1: the crossing runs' phase coverage at 941 and at 833 ps
        (bench notes). The grade's own function checks pass.
+   * - G7
+     - Found while building the grade's incremental ECO: the detailed
+       router takes the held wires, made special, as fixed shapes and does
+       not check corner spacing against them, so a rerouted wire can break
+       that rule against a held one while the router reports none.
+     - serious
+     - The ECO reads the spliced block whole and runs the router's own
+       check against the routed block's; each new marker keeps its spot
+       free of rerouted wires in the next attempt, and a spot that fails
+       again has its held net rerouted.
+     - Run P2: 16 such markers after the first attempt, 8 after the
+       third. Open: an attempt with none, and sign-off's routing check on
+       the grade's layout.
 
 The reading did not adopt one point. It called the size goal of 100,000
 cells too kind, since sign-off allows 1.5 times the goal. The goal stays at

@@ -77,20 +77,35 @@ the settings in `flow/grade_1g2.tcl` (`doc/plan.rst`, "Speed grade at
 | Global route | P1 | 0 overflow; setup -11.7 ps (16 endpoints, `pix_ready` and `dly_valid` inputs), TNS -247.5 ps, hold +12.0 ps |
 | Detailed route | P1 | 75 min on 14 threads, 0 violations, 0 antenna faults; flow extraction: setup -4.2 ps (bank 4's address), TNS -8.4 ps, hold -9.8 ps at FF (echo stage write data) |
 | Lane regions | P1R (`runs/p1r_lane_regions.rst`) | compact lanes in order at placement; behind `lane_regions`, off, not routed |
+| Build by `make` from synthesis | P2 (`runs/p2_grade_make_and_eco.rst`), flow of 63ff160 | every stage's figures equal P1's through detailed route (82 min on 14 threads, 0 violations) |
+| Incremental ECO | P2, commit d644d87 | 98 cells added, resized or moved (83 hold, 12 slew and 2 clock buffers), 197 nets rerouted with 63,785 held; the whole-block check found 16 new corner-spacing markers after the first attempt and 8 after the third; not yet clean, so no ECO'd layout yet |
 
 The proofs in `tests/formal` (`make check-copies`, part of `make test`,
 18 s) show that the phase and clear copies leave the function of the
 released RTL unchanged; a copy loading on the wrong enable
 (`tests/faults/phase_copy_enable.patch`) fails them.
 
-Open for the grade: the ECO on P1's routed block (the grade's
-ECO must reroute only what it changes, which the 1.0 ECO does not), GDS,
-views, the whole sign-off run in both modes, the power and drop at
-3.4 mW, the DRC windows, the loop slack and power tables for both grades,
-the integration notes and release 1.1. The 1.0 grade's synthesized netlist
-and placed DEF were rebuilt with all these changes and are byte for byte
-the release's (MD5 45ce81e7 and 9f1f050b); its whole `make signoff` has not
-been rerun since.
+The grade's ECO reroutes only the nets that it changes (setting
+`eco_incremental`, off in the 1.0 grade; `doc/plan.rst` gives the method).
+Its own check, `scripts/eco_diff.py`, compares the routed DEF with the
+final one and fails when a net outside the rerouted list differs; `make
+check-eco-diff` (part of `make test`) runs it on a case it must pass and
+one it must fail (`tests/cases/eco_diff`), and `make own-checks
+GRADE=1g2` runs it on the grade's layout. On a trial block (the kit's
+`gcd`, 17 nets unwired) it routed clean in two attempts with only the
+rerouted nets changed.
+
+Open for the grade: an ECO attempt with no new marker on P2's routed block
+(the router does not check corner spacing against the held wires, review
+finding G7), then GDS, views, the whole sign-off run in both modes at
+every corner, the power (leakage apart) and drop at 3.4 mW, the DRC
+windows, the loop slack tables with hold at FF for both grades, the
+integration notes and release 1.1. The 1.0 grade's synthesized netlist
+and placed DEF were rebuilt with the earlier shared changes and were byte
+for byte the release's (MD5 45ce81e7 and 9f1f050b); the shared files
+changed since (`flow/settings.tcl`, `flow/eco.tcl`, `flow/backend.mk`,
+`Makefile`) keep the 1.0 flow's path as it was by reading (not yet by a rebuild), and its whole `make
+signoff` from a clean checkout has not been rerun.
 
 ## Targets and results
 
