@@ -309,7 +309,8 @@ exists, and the other rows stay open until the grade's job runs them.
        free of rerouted wires in the next attempt, and a spot that fails
        again has its held net rerouted.
      - Run P2: 16 such markers after the first attempt, 8 after the
-       third. Open: an attempt with none, and sign-off's routing check on
+       third, none after the fourth, and ``scripts/eco_diff.py`` finds only
+       the 199 rerouted nets changed. Open: sign-off's routing check on
        the grade's layout.
 
 The reading did not adopt one point. It called the size goal of 100,000

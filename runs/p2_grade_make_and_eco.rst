@@ -61,21 +61,76 @@ Attempt  Held nets    Router                      Whole-block check: new markers
 2        0            2 shorts left after 64      not run
                       passes, each with a held
                       net (16 spots kept free)
-3        2            0 violations (9 min)        8
-4        2            running at the stop
+3        2            0 violations (9 min)        8 (24 spots kept free after it)
+4        2            0 violations                none: 921 markers, all as in the
+                                                  routed block; 0 antenna violations
 =======  ===========  ==========================  ======================================
 
-An earlier form of the step (commit 63ff160) rerouted each held net found
-in a new marker instead of keeping the spot free: its second attempt
-rerouted 16 held nets and read 44 new markers (36 held nets in them)
-against 16, so that form could not converge, and it was stopped. With the
-spots kept free, the count fell from 16 to 8. The router does not check
-corner spacing between its wires and the held special wires; on the trial
-block (the kit's ``gcd`` routed by the stock flow, 17 of 441 nets
-unwired) the same step converged in two attempts with no held net
-rerouted, and ``scripts/eco_diff.py`` found only the rerouted nets changed
-(18 of them, the other 423 nets as routed).
+The ECO's route step took 4,458 s in all. An earlier form of the step
+(commit 63ff160) rerouted each held net found in a new marker instead of
+keeping the spot free: its second attempt rerouted 16 held nets and read
+44 new markers (36 held nets in them) against 16, so that form could not
+converge, and it was stopped. The router does not check corner spacing
+between its wires and the held special wires. On the trial block (the
+kit's ``gcd`` routed by the stock flow, 17 of 441 nets unwired) the same
+step converged in two attempts with no held net rerouted.
 
-Not yet run on P2: the rest of the ECO's attempts, the final stage and GDS,
-the views, the own checks, ``scripts/eco_diff.py`` on the grade's layout,
-and every sign-off check.
+``scripts/eco_diff.py`` on the grade's routed DEF and final DEF::
+
+    eco_diff: 63922 nets before, 64019 after
+      unchanged 63820, changed 102, added 97, removed 0; 199 listed as rerouted
+      components: 97 added (fill aside), 1 changed, 0 removed
+    PASS eco_diff: only the 199 rerouted nets differ; the other 63820 nets are as routed
+
+Final stage 96 s; views at SS and FF 166 s and about as long, copied into
+``views_1g2/``. Picture: ``runs/p2_layout.png``.
+
+Sign-off timing on the final layout
+-----------------------------------
+
+``signoff run signoff/dmas_slice_1g2.toml --only timing -j 4 --out
+build/signoff/1g2/timing_p2`` (a partial run): ``parasitics``,
+``electrical`` and ``corners`` pass; ``slack`` passes 33 of 36 items. Worst
+slack from its ``sta.tsv`` files, in ps:
+
+=======  ======  ========  =======
+Mode     Corner  Setup     Hold
+=======  ======  ========  =======
+func     SS      +4.9      +21.2
+func     TT      +75.3     +13.1
+func     FF      +106.4    +5.6
+shift    SS      +7,199.0  -0.2
+shift    TT      +7,392.6  -8.0
+shift    FF      +7,503.1  -11.8
+=======  ======  ========  =======
+
+``core_clk`` closes at 833 ps at SS in ``func`` (paths through the banks
+are estimates on the typical-only SRAM view). The one miss is a single
+endpoint in ``shift``: ``core_rst_n`` into the reset synchronizer's first
+stage, which only ``shift`` times for hold, at -11.8 ps at FF (+3.6 ps in
+release 1.0). The ECO repairs hold on the functional constraints with
+``scan_en`` free, so it never saw this path.
+
+Setup into the loops (``scripts/loop_slack.py``, func, SS): 36-bit
+accumulate +187.7, +294.4, +240.8, +149.1, +60.5, +36.5, +50.4 and
++269.3 ps in lanes 0 to 7; 18-bit running sum +220.7, +206.1, +225.1,
++233.6, +233.1, +170.4, +219.1 and +224.6 ps. Worst hold into the
+accumulate at FF: +28.9, +28.6, +21.5, +21.5, +23.0, +18.8, +24.4 and
++20.5 ps in ``func``; the script read the same figures in ``shift``, which
+has not been looked into.
+
+Own checks (``make own-checks GRADE=1g2``): scan shift (16 chains, 8,406
+flops), four-state on the RTL and the final netlist, and SLVT share
+(9.75%: 6,145 SLVT, 22,232 LVT, 34,625 RVT) pass. The floorplan check
+fails: "final.odb has no floorplan_cell_area property". The incremental
+ECO builds ``eco.odb`` from the spliced DEF, and a DEF carries no database
+property, so the property that the floorplan stage stores is lost. The
+hand-off check did not run after it.
+
+The SLVT share by lane that ``scripts/slvt_share.py`` prints counts only
+cells named ``lanes[N].*`` (449 in each lane, 58 of them SLVT): flat
+synthesis gives most gates other names, so that table is not the lanes'
+share. The cone swap counts above (687 to 703 cells a lane) are the better
+figure until the script counts each lane's cells by their cones.
+
+Not yet run on P2: the whole sign-off run, DRC draws, power and drop.

@@ -60,7 +60,7 @@ The grade is the same cell at 833 ps. It has its own design description
 (`design_1g2.json`, which sets the define `DMAS_1G2`), sign-off
 configuration (`signoff/dmas_slice_1g2.toml` with the locked
 `signoff/dmas_slice_1g2.limits.toml`), build folder (`build/flow_1g2`) and
-views folder (`views_1g2/`, still empty). Every make target takes
+views folder (`views_1g2/`, now holding run P2's views). Every make target takes
 `GRADE=1g2`, for example `make signoff GRADE=1g2`; `GRADE=1g0`, the
 default, is the released grade. The functional SDC takes the core period
 from `CORE_PERIOD_PS`, which each configuration's mode and the flow set.
@@ -78,12 +78,16 @@ the settings in `flow/grade_1g2.tcl` (`doc/plan.rst`, "Speed grade at
 | Detailed route | P1 | 75 min on 14 threads, 0 violations, 0 antenna faults; flow extraction: setup -4.2 ps (bank 4's address), TNS -8.4 ps, hold -9.8 ps at FF (echo stage write data) |
 | Lane regions | P1R (`runs/p1r_lane_regions.rst`) | compact lanes in order at placement; behind `lane_regions`, off, not routed |
 | Build by `make` from synthesis | P2 (`runs/p2_grade_make_and_eco.rst`), flow of 63ff160 | every stage's figures equal P1's through detailed route (82 min on 14 threads, 0 violations) |
-| Incremental ECO | P2, commit d644d87 | 98 cells added, resized or moved (83 hold, 12 slew and 2 clock buffers), 197 nets rerouted with 63,785 held; the whole-block check found 16 new corner-spacing markers after the first attempt and 8 after the third; not yet clean, so no ECO'd layout yet |
+| Incremental ECO | P2, commit d644d87 | 98 cells added, resized or moved (83 hold, 12 slew and 2 clock buffers); 197 changed nets and 2 held ones rerouted, 63,820 nets as routed (`scripts/eco_diff.py` PASS); clean whole-block check at the fourth attempt, 0 antenna violations |
+| Sign-off timing of the final layout | P2, `signoff run --only timing` (partial) | `func`: setup +4.9 ps at SS (833 ps; estimate through the banks), hold +5.6 ps at FF; loops +36.5 ps or more; `shift`: one miss, hold -11.8 ps at FF on `core_rst_n` into the reset synchronizer |
+| Own checks | P2, `make own-checks GRADE=1g2` | scan shift, four-state, SLVT 9.75% pass; floorplan check fails (the ECO's database, rebuilt from DEF, lost the floorplan stage's property) |
 
 The proofs in `tests/formal` (`make check-copies`, part of `make test`,
 18 s) show that the phase and clear copies leave the function of the
 released RTL unchanged; a copy loading on the wrong enable
 (`tests/faults/phase_copy_enable.patch`) fails them.
+
+![Routed layout of the grade, run P2 (not signed off)](runs/p2_layout.png)
 
 The grade's ECO reroutes only the nets that it changes (setting
 `eco_incremental`, off in the 1.0 grade; `doc/plan.rst` gives the method).
@@ -95,10 +99,11 @@ GRADE=1g2` runs it on the grade's layout. On a trial block (the kit's
 `gcd`, 17 nets unwired) it routed clean in two attempts with only the
 rerouted nets changed.
 
-Open for the grade: an ECO attempt with no new marker on P2's routed block
-(the router does not check corner spacing against the held wires, review
-finding G7), then GDS, views, the whole sign-off run in both modes at
-every corner, the power (leakage apart) and drop at 3.4 mW, the DRC
+Open for the grade: `shift` hold on `core_rst_n` (-11.8 ps at FF; the ECO
+repairs on the functional constraints only), the database properties that
+the incremental ECO drops (floorplan check), a per-lane SLVT count by cone,
+then the whole sign-off run in both modes at every corner (P2's GDS and
+its views in `views_1g2/` exist, not yet judged), the power (leakage apart) and drop at 3.4 mW, the DRC
 windows, the loop slack tables with hold at FF for both grades, the
 integration notes and release 1.1. The 1.0 grade's synthesized netlist
 and placed DEF were rebuilt with the earlier shared changes and were byte
