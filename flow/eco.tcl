@@ -33,7 +33,7 @@ foreach corner $corners {
 
 if {$eco_step eq "repair"} {
   # Outputs of an earlier repair, so that none is taken for this one's
-  file delete -force $out/eco.odb $out/touched_nets.txt $out/patched.def $out/rerouted_nets.txt
+  file delete -force $out/eco.odb $out/touched_nets.txt $out/patched.def $out/rerouted_nets.txt $out/block_properties.txt
   set file [open $out/verdict.txt]
   set verdict [string trim [read $file]]
   close $file
@@ -75,6 +75,18 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 # Shift paths get hold repair too, as in the earlier stages
 unset_case_analysis [get_ports scan_en]
+# Shift mode times core_rst_n as a tester input, min input delay 0 at the
+# same reference as func's, with a hold check into the reset synchronizer's
+# first stage; func has the same input delay but no hold check there. The
+# grade's ECO takes that check back, so that hold repair covers it.
+if {$eco_shift_hold} {
+  set reset_first_stage [get_pins u_reset_sync.u_sync.stage_first*/D]
+  unset_path_exceptions -hold -from [get_ports core_rst_n] -to $reset_first_stage
+  if {![llength [find_timing_paths -path_delay min -from [get_ports core_rst_n] -to $reset_first_stage]]} {
+    error "ECO: no hold path from core_rst_n to the reset synchronizer after unset_path_exceptions"
+  }
+  puts "ECO: hold from core_rst_n to [llength $reset_first_stage] reset synchronizer pins checked, as in shift mode"
+}
 step "parasitics and constraints"
 
 proc worst {kind corner} {
@@ -367,6 +379,23 @@ if {$eco_incremental} {
   foreach net $changed { puts $file [$net getName] }
   close $file
   write_def $out/patched.def
+  # A DEF carries no database properties (the floorplan's planned areas,
+  # which the floorplan check reads): they go beside it, and the ECO's
+  # check session puts them on the database that it saves
+  set file [open $out/block_properties.txt w]
+  foreach property [odb::dbProperty_getProperties $block] {
+    set type [$property getType]
+    set name [$property getName]
+    switch -- $type {
+      0 { set value [[odb::dbStringProperty_find $block $name] getValue]; set kind string }
+      1 { set value [[odb::dbBoolProperty_find $block $name] getValue]; set kind bool }
+      2 { set value [[odb::dbIntProperty_find $block $name] getValue]; set kind int }
+      3 { set value [[odb::dbDoubleProperty_find $block $name] getValue]; set kind double }
+      default { error "ECO: block property $name of unknown type $type" }
+    }
+    puts $file [list $kind $name $value]
+  }
+  close $file
   puts "ECO: [dict size $moved] cells added, resized or moved, [llength $changed] nets to route again with every other wire held"
   step "patched layout"
   exit

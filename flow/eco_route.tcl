@@ -397,6 +397,26 @@ if {$eco_step eq "check"} {
     exit
   }
   check_antennas -report_file $out/eco_antennas.rpt
+  # The repair session's database properties, which the DEF does not carry
+  set properties_file $out/block_properties.txt
+  if {![file exists $properties_file]} { error "ECO route: no block properties from the repair, $properties_file" }
+  set restored 0
+  set handle [open $properties_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} continue
+    lassign $line kind name value
+    if {$kind ni {string bool int double}} { error "ECO route: unread property line: $line" }
+    set capital [string totitle $kind]
+    set found [odb::db${capital}Property_find $block $name]
+    if {$found ne "NULL"} {
+      if {[$found getValue] ne $value} { error "ECO route: block property $name is [$found getValue] here, $value in the repair" }
+      continue
+    }
+    odb::db${capital}Property_create $block $name $value
+    incr restored
+  }
+  close $handle
+  puts "ECO route: $restored block properties restored from the repair session"
   save_stage eco
   write_names $out/check_result.txt [list clean]
   exit

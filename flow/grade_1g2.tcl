@@ -15,3 +15,8 @@ set loop_cone_flavour SL
 # The ECO reroutes only the nets that it changes, so that the routed layout
 # it repairs is the one that was analysed before it
 set eco_incremental 1
+
+# Shift hold into the reset synchronizer: P2's final layout missed it by
+# 11.8 ps at FF in shift mode (its only shift miss), a check that the func
+# SDC, on which the ECO repairs, does not make
+set eco_shift_hold 1

@@ -126,6 +126,11 @@ set hold_margin 12
 # flow). 1: only the nets whose pins the ECO changed are routed again, with
 # every other wire held as it was analysed (flow/eco.tcl).
 set eco_incremental 0
+# 1: the ECO's hold repair also takes the shift mode's hold check from
+# core_rst_n into the reset synchronizer's first stage, which shift times
+# as a tester input and func leaves without a hold check (flow/eco.tcl).
+# 0: the 1.0 grade's flow.
+set eco_shift_hold 0
 
 # Speed grade. Every setting above is the 1.0 grade's flow as released; the
 # 1.2 GHz grade's file changes only what its placed timing gave a reason for
