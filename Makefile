@@ -144,11 +144,14 @@ early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place/global.odb --out $(SIGNOFF_DIR)/early
 
 # The project's own checks of what the sign-off command does not measure
+# The kit's cell LEFs in every flavour, for the loop cones' pin directions
+CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 own-checks: $(FLOW_DIR)/final/final.gds
 	$(PYTHON) scripts/scan_shift_sim.py --chains $(FLOW_DIR)/stitch/scan_chains.txt --odb $(FLOW_DIR)/final/final.odb
 	$(PYTHON) scripts/four_state_sim.py --design $(DESIGN_JSON)
 	$(PYTHON) scripts/four_state_sim.py --design $(DESIGN_JSON) --odb $(FLOW_DIR)/final/final.odb
-	$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/final/final.def
+	$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/final/final.def --lef $(CELL_LEFS)
 	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_DIR)/final/final.odb
 ifeq ($(ECO_DIFF),1)
 	$(PYTHON) scripts/eco_diff.py --before $(FLOW_DIR)/route/route.def --after $(FLOW_DIR)/final/final.def \

@@ -39,20 +39,100 @@ def def_cells(text):
     return Counter(master for _, master in def_components(text))
 
 
-LANE = re.compile(r"^lanes\\?\[(\d+)\\?\]\.")
+LOOP_REGISTER = re.compile(r"^lanes\[(\d+)\]\.u_lane\.u_accumulator\.(accumulator|running_sum)\[")
 
 
-def lane_shares(components):
-    """SLVT cells and logic cells of each lane, by instance name."""
-    lanes = {}
-    for name, master in components:
-        lane = LANE.match(name)
-        flavour = STANDARD_CELL.search(master)
-        if not lane or not flavour or PHYSICAL_ONLY.match(master):
+def lef_pins(paths):
+    """Pins of each LEF macro: {macro: {pin: (direction, use)}}."""
+    macros = {}
+    for path in paths:
+        text = read_text(path)
+        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", macro.group(2), re.M | re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = (direction.group(1) if direction else "", use.group(1) if use else "SIGNAL")
+            macros[macro.group(1)] = pins
+    if not macros:
+        raise ParseError(f"no MACRO in {', '.join(paths)}")
+    return macros
+
+
+def def_nets(text):
+    """Connections of each regular net: {net: [(instance, pin)]}, ports left out."""
+    section = re.search(r"^\s*NETS\s+(\d+)\s*;(.*?)^\s*END\s+NETS", text, re.M | re.S)
+    if not section:
+        raise ParseError("no NETS section")
+    nets = {}
+    for entry in re.split(r"^\s*-\s+", section.group(2), flags=re.M)[1:]:
+        name, _, rest = entry.partition(" ")
+        head = re.split(r"\s\+\s", " " + rest, maxsplit=1)[0]
+        nets[name] = [(inst, pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if inst != "PIN"]
+    if len(nets) != int(section.group(1)):
+        raise ParseError(f"NETS declares {section.group(1)} and lists {len(nets)}")
+    return nets
+
+
+def loop_cones(components, nets, pins):
+    """Cells in the fan-in of each lane's accumulate and running-sum registers.
+
+    From the registers' D pins back through logic, up to and with the first
+    register, clock gate or macro on each path (a cell with a clock pin or
+    one that the cell LEFs do not hold). Returns {lane: Counter(flavour)}.
+    """
+    master_of = {name.replace("\\", ""): master for name, master in components}
+    net_of = {}
+    driver = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            inst = inst.replace("\\", "")
+            net_of[(inst, pin)] = net
+            master = master_of.get(inst)
+            if master is None:
+                raise ParseError(f"net {net} names unknown instance {inst}")
+            if master in pins:
+                if pin not in pins[master]:
+                    raise ParseError(f"{master} has no pin {pin} (net {net})")
+                if pins[master][pin][0] == "OUTPUT":
+                    driver[net] = inst
+    cones = {}
+    for inst in master_of:
+        lane = LOOP_REGISTER.match(inst)
+        if not lane:
             continue
-        slvt, total = lanes.get(int(lane.group(1)), (0, 0))
-        lanes[int(lane.group(1))] = (slvt + (flavour.group(1) == "SL"), total + 1)
-    return lanes
+        if (inst, "D") not in net_of:
+            raise ParseError(f"loop register {inst} has no D pin on a net")
+        cones.setdefault(int(lane.group(1)), set()).add(inst)
+    if sorted(cones) != list(range(8)):
+        raise ParseError(f"loop registers found in lanes {sorted(cones)}, not 0 to 7")
+    result = {}
+    for lane, registers in cones.items():
+        members = set(registers)
+        queue = [net_of[(inst, "D")] for inst in registers]
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            cell = driver.get(net)
+            if cell is None or cell in members:
+                continue
+            members.add(cell)
+            master = master_of[cell]
+            cell_pins = pins.get(master)
+            if cell_pins is None or any(use == "CLOCK" or pin == "CLK" for pin, (_, use) in cell_pins.items()):
+                continue
+            for pin, (direction, use) in cell_pins.items():
+                if direction == "INPUT" and use == "SIGNAL" and (cell, pin) in net_of:
+                    queue.append(net_of[(cell, pin)])
+        flavours = Counter()
+        for cell in members:
+            match = STANDARD_CELL.search(master_of[cell])
+            flavours[FLAVOURS.get(match.group(1), match.group(1)) if match else "other"] += 1
+        result[lane] = flavours
+    return result
 
 
 def verilog_cells(text, top):
@@ -102,6 +182,8 @@ def main():
     parser.add_argument("design", help="Verilog netlist or DEF, optionally gzipped")
     parser.add_argument("--top", help="top module of a hierarchical netlist")
     parser.add_argument("--limit", type=float, default=25.0, help="largest SLVT share in percent")
+    parser.add_argument("--lef", nargs="+", default=[],
+                        help="cell LEFs; with a DEF, the loop cones of each lane are counted too")
     args = parser.parse_args()
 
     try:
@@ -109,7 +191,8 @@ def main():
         lanes = {}
         if re.search(r"^\s*COMPONENTS\s+\d+\s*;", text, re.M):
             cells = def_cells(text)
-            lanes = lane_shares(def_components(text))
+            if args.lef:
+                lanes = loop_cones(def_components(text), def_nets(text), lef_pins(args.lef))
         elif re.search(r"^\s*module\s", text, re.M):
             cells = verilog_cells(text, args.top)
         else:
@@ -140,10 +223,13 @@ def main():
           f"{sum(others.values())} others ({', '.join(f'{cell} x{count}' for cell, count in sorted(others.items())) or 'none'})")
 
     if lanes:
-        print("SLVT by lane (cells named lanes[N].*):")
+        print("Loop cones by lane (fan-in of the accumulate and running-sum registers, to the first register):")
+        print(f"  {'Lane':4s} {'Cells':>6s} {'SLVT':>6s} {'LVT':>6s} {'RVT':>6s} {'SLVT in cone':>12s} {'of all cells':>12s}")
         for lane in sorted(lanes):
-            slvt, count = lanes[lane]
-            print(f"  lane {lane}: {slvt:6d} of {count:6d} cells, {100.0 * slvt / count:6.2f}%")
+            count = lanes[lane]
+            cone = sum(count.values())
+            print(f"  {lane:4d} {cone:6d} {count['SLVT']:6d} {count['LVT']:6d} {count['RVT']:6d} "
+                  f"{100.0 * count['SLVT'] / cone:11.2f}% {100.0 * count['SLVT'] / total if total else 0:11.2f}%")
     if total == 0:
         print(f"SLVT SHARE FAIL: {args.design}: no standard cell found")
         return 1

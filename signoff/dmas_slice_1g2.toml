@@ -112,6 +112,12 @@ command = "make check-floorplan GRADE=1g2 CHECK_ODB=build/flow_1g2/final/final.o
 says = "FAIL macro orientation"
 
 [[fault]]
+name = "utilization_off"
+build = "GRADE=1g2 FLOW_DIR=build/flow_1g2 CHECK_FAULT=utilization CHECK_SOURCE=build/flow_1g2/final/final.odb CHECK_DAMAGED=build/flow_1g2/final/final.odb openroad -no_init -exit scripts/damage_floorplan.tcl"
+command = "make check-floorplan GRADE=1g2 CHECK_ODB=build/flow_1g2/final/final.odb"
+says = "FAIL utilization at start"
+
+[[fault]]
 name = "slvt_over_limit"
 needs = ["build/flow_1g2/final/final.def"]
 build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/flow_1g2/final/final.def"
