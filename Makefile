@@ -163,7 +163,8 @@ endif
 check-handoff:
 	$(PYTHON) scripts/check_handoff.py --lef $(HANDOFF_VIEWS)/$(DESIGN_TOP).lef \
 	  --ss $(HANDOFF_VIEWS)/$(DESIGN_TOP)_SS.lib --ff $(HANDOFF_VIEWS)/$(DESIGN_TOP)_FF.lib \
-	  --arrivals $(HANDOFF_VIEWS)/$(DESIGN_TOP)_SS_arrival.json --arrivals $(HANDOFF_VIEWS)/$(DESIGN_TOP)_FF_arrival.json
+	  --arrivals $(HANDOFF_VIEWS)/$(DESIGN_TOP)_SS_arrival.json --arrivals $(HANDOFF_VIEWS)/$(DESIGN_TOP)_FF_arrival.json \
+	  --signoff $(CONFIG)
 
 signoff: views own-checks
 	$(SIGNOFF) run $(CONFIG)

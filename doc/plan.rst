@@ -510,3 +510,16 @@ marker between a rerouted net and a held one, or a pin left without access,
 adds that held net to the rerouted set for the next attempt, and the log
 names each one. ``scripts/eco_diff.py`` compares the routed DEF with the
 final one and fails when any net outside the rerouted list differs.
+A DEF carries no database properties, so the repair step writes the
+block's properties (among them the floorplan stage's planned areas, which
+the floorplan check reads) beside the patched DEF, and the check session
+puts them on the database that it saves; run P2's ECO had lost them.
+
+The ECO repairs on the functional constraints with ``scan_en`` freed, so
+shift paths get hold repair too. One shift check has no functional
+counterpart: ``shift`` times ``core_rst_n`` as a tester input with a hold
+check into the reset synchronizer's first stage, where ``func`` has the
+same input delay and no hold check. Run P2's layout missed it by 11.8 ps
+at FF. With ``eco_shift_hold`` (0 in the 1.0 grade) the ECO takes that
+hold check back (``unset_path_exceptions``), so that hold repair covers
+it, and stops when no such path is left to time.

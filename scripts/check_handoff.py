@@ -3,6 +3,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 import tomllib
@@ -408,7 +409,17 @@ def read_sdc(path):
     load = None
     reference_clocks = {}
     port_variables = {}
+    values = {}
     delays = []
+
+    def number(word):
+        """A figure, or a variable that holds one (set from a figure or the environment)."""
+        if word.startswith("$"):
+            if word[1:] not in values:
+                raise ViewError(f"variable {word} has no value")
+            return values[word[1:]]
+        return float(word)
+
     for line in text.splitlines():
         line = line.strip()
         if not line or line.startswith("#"):
@@ -417,7 +428,7 @@ def read_sdc(path):
         command = words[0]
         if command == "create_clock":
             name = words[words.index("-name") + 1]
-            clocks.setdefault(name, {})["period"] = float(words[words.index("-period") + 1])
+            clocks.setdefault(name, {})["period"] = number(words[words.index("-period") + 1])
         elif command == "set_clock_uncertainty" and not {"-from", "-to", "-rise_from", "-fall_from"} & set(words):
             clock = re.fullmatch(r"\[get_clocks\s+(\S+)\]", words[-1])
             if not clock:
@@ -427,6 +438,13 @@ def read_sdc(path):
                 clocks.setdefault(clock.group(1), {})[side] = float(words[-2])
         elif command == "set_load" and words[-1] == "[all_outputs]":
             load = float(words[1])
+        elif command == "set" and len(words) == 3 and re.fullmatch(r"\$::env\((\w+)\)", words[2]):
+            name = words[2][7:-1]
+            if name not in os.environ:
+                raise ViewError(f"{name} is not set in the environment (make exports the grade's)")
+            values[words[1]] = float(os.environ[name])
+        elif command == "set" and len(words) == 3 and re.fullmatch(r"-?[0-9.]+", words[2]):
+            values[words[1]] = float(words[2])
         elif command == "set" and len(words) == 3:
             reference = re.fullmatch(r"\[at_mean_arrival\s+(\S+)\]", words[2])
             if reference:
