@@ -143,10 +143,10 @@ function:
 early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place/global.odb --out $(SIGNOFF_DIR)/early
 
-# The project's own checks of what the sign-off command does not measure
 # The kit's cell LEFs in every flavour, for the loop cones' pin directions
 CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# The project's own checks of what the sign-off command does not measure
 own-checks: $(FLOW_DIR)/final/final.gds
 	$(PYTHON) scripts/scan_shift_sim.py --chains $(FLOW_DIR)/stitch/scan_chains.txt --odb $(FLOW_DIR)/final/final.odb
 	$(PYTHON) scripts/four_state_sim.py --design $(DESIGN_JSON)

@@ -449,22 +449,9 @@ proc run_session {step log result_file} {
   return $result
 }
 
-file delete -force {*}[glob -nocomplain $out/route_attempt*.log $out/check_attempt*.log]
-set extra {}
-write_names $out/avoid_boxes.txt {}
-write_names $out/avoided_markers.txt {}
-for {set attempt 1} {1} {incr attempt} {
-  write_names $out/extra_nets.txt $extra
-  file delete -force $out/new_boxes.txt $out/new_avoided.txt
-  file delete -force $out/rerouted.def $out/eco.def
-  set result [run_session attempt $out/route_attempt$attempt.log $out/attempt_result.txt]
-  puts "ECO route: attempt $attempt with [llength $extra] held nets rerouted too: route [lindex $result 0]"
-  if {[lindex $result 0] eq "routed"} {
-    splice $extra
-    set result [run_session check $out/check_attempt$attempt.log $out/check_result.txt]
-    puts "ECO route: attempt $attempt, check of the spliced block: [lindex $result 0]"
-    if {[lindex $result 0] eq "clean"} break
-  }
+# A failed check's spots and held nets go into the next attempt
+proc carry_result {attempt result} {
+  global out extra max_attempts
   set boxes [read_names $out/new_boxes.txt]
   if {[lindex $result 0] ni {access markers} || ([llength $result] < 2 && ![llength $boxes])} {
     error "ECO route: attempt $attempt ended with $result"
@@ -478,6 +465,40 @@ for {set attempt 1} {1} {incr attempt} {
   foreach name $more { puts "ECO route: held net $name routed again ([lindex $result 0])" }
   set extra [lsort -unique [concat $extra $more]]
   if {$attempt >= $max_attempts} { error "ECO route: no clean route after $attempt attempts" }
+}
+
+# ECO_ROUTE_RESUME=N goes on after attempt N from the files that its
+# sessions left, for a driver stopped from outside after N's check (the
+# kernel ended one check session for memory while another build routed)
+set resume [expr {[info exists ::env(ECO_ROUTE_RESUME)] ? $::env(ECO_ROUTE_RESUME) : 0}]
+if {$resume} {
+  if {![file exists $out/check_attempt$resume.log]} { error "ECO route: attempt $resume has no check to go on from" }
+  set extra [read_names $out/extra_nets.txt]
+  set result [read_names $out/check_result.txt]
+  puts "ECO route: going on after attempt $resume, whose check gave: [lindex $result 0]"
+  if {[lindex $result 0] eq "clean"} { error "ECO route: attempt $resume was clean, nothing to go on with" }
+  carry_result $resume $result
+  set first [expr {$resume + 1}]
+} else {
+  file delete -force {*}[glob -nocomplain $out/route_attempt*.log $out/check_attempt*.log]
+  set extra {}
+  write_names $out/avoid_boxes.txt {}
+  write_names $out/avoided_markers.txt {}
+  set first 1
+}
+for {set attempt $first} {1} {incr attempt} {
+  write_names $out/extra_nets.txt $extra
+  file delete -force $out/new_boxes.txt $out/new_avoided.txt
+  file delete -force $out/rerouted.def $out/eco.def
+  set result [run_session attempt $out/route_attempt$attempt.log $out/attempt_result.txt]
+  puts "ECO route: attempt $attempt with [llength $extra] held nets rerouted too: route [lindex $result 0]"
+  if {[lindex $result 0] eq "routed"} {
+    splice $extra
+    set result [run_session check $out/check_attempt$attempt.log $out/check_result.txt]
+    puts "ECO route: attempt $attempt, check of the spliced block: [lindex $result 0]"
+    if {[lindex $result 0] eq "clean"} break
+  }
+  carry_result $attempt $result
 }
 puts "ECO route: [llength [read_names $out/touched_nets.txt]] changed nets and [llength $extra] held nets routed again, every other wire as routed"
 step "attempts"
