@@ -312,6 +312,28 @@ exists, and the other rows stay open until the grade's job runs them.
        third, none after the fourth, and ``scripts/eco_diff.py`` finds only
        the 199 rerouted nets changed. Open: sign-off's routing check on
        the grade's layout.
+   * - G8
+     - Found while checking the grade's hand-off: since the functional SDC
+       takes the core period from ``CORE_PERIOD_PS``, the hand-off check
+       could not read the clock's period and failed in both grades, and
+       so did ``make own-checks``, which CI does not run.
+     - serious
+     - ``scripts/check_handoff.py`` takes a figure from a variable that
+       the SDC sets from a figure or from the environment (``make``
+       exports the grade's) and fails where it has none; it reads the
+       grade's sign-off configuration.
+     - ``make check-handoff`` passes at 941 ps (the release's figures) and
+       at 833 ps, and fails with the period unset. Open: the 1.0 grade's
+       ``make signoff`` from a clean checkout.
+   * - G9
+     - Found by the floorplan check on run P2's final database: the
+       incremental ECO builds ``eco.odb`` from a DEF, which carries no
+       database properties, so the floorplan stage's planned areas were
+       lost and the check could not judge the utilization.
+     - moderate
+     - The repair step writes the block's properties beside the patched
+       DEF and the check session restores them before it saves.
+     - Run P3 (the grade's floorplan check on the final database).
 
 The reading did not adopt one point. It called the size goal of 100,000
 cells too kind, since sign-off allows 1.5 times the goal. The goal stays at

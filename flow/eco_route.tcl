@@ -188,9 +188,17 @@ if {$eco_step eq "attempt"} {
   }
   set blocking {}
   set unexplained 0
+  set at_boxes 0
   foreach line $sources {
     set held_nets {}
     set routed_nets {}
+    # A marker against an obstruction, with no held net, may be against a
+    # box that this session alone keeps free; the whole-block check, which
+    # has the layout's own obstructions and not those boxes, judges it
+    if {[string match "*obstruction*" $line] && ![regexp {net:\S+.*net:\S+} $line]} {
+      incr at_boxes
+      continue
+    }
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet $name]
       if {$net eq "NULL"} { error "ECO route: marker names unknown net $name" }
@@ -203,7 +211,7 @@ if {$eco_step eq "attempt"} {
       incr unexplained
     }
   }
-  puts "ECO route: [llength $markers] markers, [llength [lsort -unique $blocking]] held nets in markers with rerouted ones, $unexplained other markers"
+  puts "ECO route: [llength $markers] markers, [llength [lsort -unique $blocking]] held nets in markers with rerouted ones, $at_boxes against obstructions (left to the whole-block check), $unexplained other markers"
   if {[llength $blocking]} {
     write_names $out/attempt_result.txt [concat markers [lsort -unique $blocking]]
     exit
@@ -467,18 +475,20 @@ proc carry_result {attempt result} {
   if {$attempt >= $max_attempts} { error "ECO route: no clean route after $attempt attempts" }
 }
 
-# ECO_ROUTE_RESUME=N goes on after attempt N from the files that its
-# sessions left, for a driver stopped from outside after N's check (the
-# kernel ended one check session for memory while another build routed)
+# ECO_ROUTE_RESUME=N starts at attempt N with the spots, held nets and
+# rerouted extras that the folder holds, for a driver stopped from outside
+# or by a failed session: a check's result not yet carried over (its
+# new_boxes.txt still there) is carried first
 set resume [expr {[info exists ::env(ECO_ROUTE_RESUME)] ? $::env(ECO_ROUTE_RESUME) : 0}]
 if {$resume} {
-  if {![file exists $out/check_attempt$resume.log]} { error "ECO route: attempt $resume has no check to go on from" }
   set extra [read_names $out/extra_nets.txt]
-  set result [read_names $out/check_result.txt]
-  puts "ECO route: going on after attempt $resume, whose check gave: [lindex $result 0]"
-  if {[lindex $result 0] eq "clean"} { error "ECO route: attempt $resume was clean, nothing to go on with" }
-  carry_result $resume $result
-  set first [expr {$resume + 1}]
+  if {[file exists $out/new_boxes.txt]} {
+    set result [read_names $out/check_result.txt]
+    puts "ECO route: carrying the check of attempt [expr {$resume - 1}] over: [lindex $result 0]"
+    carry_result [expr {$resume - 1}] $result
+  }
+  puts "ECO route: starting at attempt $resume with [llength [read_names $out/avoid_boxes.txt]] spots kept free and [llength $extra] held nets rerouted"
+  set first $resume
 } else {
   file delete -force {*}[glob -nocomplain $out/route_attempt*.log $out/check_attempt*.log]
   set extra {}
