@@ -234,8 +234,10 @@ exists, and the other rows stay open until the grade's job runs them.
      - The grade keeps the budgets of 376, 471 and 518 ps. Every port is a
        register at the pin, so the block keeps 287 ps or more inside.
      - Run T2: the grade's ``sdc`` check passes with the same budgets at
-       833 ps on the released layout. Open: the port checks on the
-       grade's own layout.
+       833 ps on the released layout. Run P3: ``sdc``, ``clocks`` and
+       ``slack`` pass on the grade's own layout (port registers 36.3 ps
+       from the mean arrival, limit 41.7), and ``make check-handoff
+       GRADE=1g2`` meets every budget (``pix_valid`` +42.9 ps at SS).
    * - G2
      - The bench set 941 ps and did not read ``+period_ns``, so at 833 ps
        the bench's period item fails, and the power run and the static
@@ -257,8 +259,9 @@ exists, and the other rows stay open until the grade's job runs them.
        in both grades.
      - Run T2: ``sdc``, ``constrained`` and ``exceptions`` pass in both
        grades on the released layout, and the 1.0 grade's timing figures
-       are the release's exactly. Open: the 1.0 grade's final DEF from a
-       whole rebuild.
+       are the release's exactly. Run P3: ``sdc``, ``constrained`` and
+       ``exceptions`` pass on the grade's own layout. Open: the 1.0
+       grade's final DEF from a whole rebuild.
    * - G4
      - The grades collide. The new grade's views overwrite the committed
        1.0 views, and a shared RTL or flow change moves the released layout
@@ -289,7 +292,9 @@ exists, and the other rows stay open until the grade's job runs them.
        estimates, and global route misses by 11.7 ps on stream inputs.
        Run P2 (the same flow by ``make``): routed -4.2 ps setup at SS and
        -9.8 ps hold at FF on the flow's extraction, before the ECO.
-       Open: the grade's signed-off setup at SS and the loop slack table.
+       Run P3: sign-off setup +4.9 ps at SS at 833 ps, every lane's
+       accumulate (+36.5 ps or more) and running sum (+170.4 ps or more)
+       one-cycle paths, hold +5.6 ps at FF in both modes.
    * - G6
      - 3,333 ps is almost exactly four periods of 833 ps, so the fabric
        clock's phase against the core clock moves about 1 ps per fabric
@@ -310,8 +315,9 @@ exists, and the other rows stay open until the grade's job runs them.
        again has its held net rerouted.
      - Run P2: 16 such markers after the first attempt, 8 after the
        third, none after the fourth, and ``scripts/eco_diff.py`` finds only
-       the 199 rerouted nets changed. Open: sign-off's routing check on
-       the grade's layout.
+       the 199 rerouted nets changed. Run P3: seven attempts to a clean
+       check, and sign-off's ``routing`` finds 0 violations on the final
+       layout.
    * - G8
      - Found while checking the grade's hand-off: since the functional SDC
        takes the core period from ``CORE_PERIOD_PS``, the hand-off check
@@ -333,7 +339,9 @@ exists, and the other rows stay open until the grade's job runs them.
      - moderate
      - The repair step writes the block's properties beside the patched
        DEF and the check session restores them before it saves.
-     - Run P3 (the grade's floorplan check on the final database).
+     - Run P3: the floorplan check passes on the final database (start
+       utilization 52.1%), and the planted ``utilization_off`` fault fails
+       it.
 
 The reading did not adopt one point. It called the size goal of 100,000
 cells too kind, since sign-off allows 1.5 times the goal. The goal stays at

@@ -100,3 +100,41 @@ the mean arrival in ``views_1g2/dmas_slice_SS_arrival.json`` and
 stock tree builder that takes the model's ``max_clock_tree_path`` clocks
 the slice's registers early, by about the difference between that path
 and the mean arrival.
+
+Hold margins inside the slice
+-----------------------------
+
+The smallest hold margins are at FF: +5.6 ps in ``func`` and in ``shift``
+(lane 3's running sum into its multiplicand register), against +6.8 and
++3.6 ps in 1.0 (run R11). ``core_rst_n`` into the reset synchronizer,
+which only ``shift`` times for hold and which missed by 11.8 ps in run P2,
+has a hold buffer from the grade's ECO. As in 1.0 the margins were timed
+on the block alone, and a flat timing run at the top should confirm them.
+
+Power and drop
+--------------
+
+The grid, the supply pins and the feed points of the drop analysis are
+1.0's. The banks are taken at 3.4 mW each (3 mW scaled with the clock), so
+the power and drop figures are estimates.
+
+.. table:: Static drop and workload power of one slice of the grade, run
+   P3's layout
+
+   ====================  =====  ======================  ================  =============
+   Figure                Limit  1.2 GHz grade (P3)      Left for the top  1.0 (R11)
+   ====================  =====  ======================  ================  =============
+   Static drop, VDD      3%     2.69% (18.8 mV)         0.31%             1.94%
+   Static drop, VSS      3%     2.85% (20.0 mV)         0.15%             2.22%
+   Power at TT                  90.38 mW                                  79.48 mW
+   Leakage at TT                1.14 mW                                   not read
+   ====================  =====  ======================  ================  =============
+
+Both worst points lie at the clock buffer ``clkbuf_4_7_0_core_clk_regs``
+at (88.7, 82.9) um. The grade leaves the top 0.15% of drop on VSS, a
+fifth of 1.0's share (0.78%): a top with another bump pitch or position must run
+the analysis again before it takes this grade. Of the power, the banks
+take 54.48 mW and the clock tree 6.04 mW. SLVT cells (9.75% of the
+cells) leak more than the LVT and RVT flavours of the same cells; 1.0's
+leakage on its own has not been read yet, so the difference is not given
+here.

@@ -111,3 +111,74 @@ Own checks
   52% among them (the restored property).
 - Hand-off check on the new views: every port check passes at 833 ps
   (``doc/integration_1g2.rst`` gives the table).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/dmas_slice_1g2.toml -j 8 --out
+build/signoff/1g2/full`` on the final layout and the views of P3, with
+``signoff/pending`` empty: 30 checks pass, ``frozen``, ``antenna`` and
+``levels`` are not applicable, and ``record`` fails ("runs/signoff.csv has
+no row for dmas_slice_1g2"), so the verdict is SIGNOFF FAIL on that item
+alone. A second whole run with ``--record`` (``--out
+build/signoff/1g2/record``) writes the rows.
+
+=============  ===============================================================
+Check          Figures (report of the run)
+=============  ===============================================================
+slack          setup +4.9 ps at SS (``pix_ready`` into ``u_pixel_out``), +75.3
+               at TT, +106.4 at FF; output setup +42.9 ps (``pix_valid``);
+               hold +21.2, +13.1, +5.6 ps at SS, TT, FF in ``func`` and in
+               ``shift`` (FF: lane 3's running sum into its multiplicand
+               register); ``shift`` setup +7,059 ps at SS; 36 of 36 items
+clocks         clock-pin slew 38.2 ps at TT (limit 60), 0 of 8,406 pins over;
+               port registers 36.3 ps from the mean arrival at SS (limit
+               41.7), 0 of 519 over
+electrical     0 slew and 0 capacitance violations; worst slew 0.288 ns at SS
+               (limit 0.32)
+ir             VDD 2.687% (18.8 mV), VSS 2.853% (20.0 mV), both at
+               ``clkbuf_4_7_0_core_clk_regs``, with the banks at 3.4 mW
+               (estimate)
+power          90.38 mW at TT on the workload (estimate): banks 54.48 mW,
+               clock 6.04 mW, leakage 1.14 mW
+routing        0 violations, 0 opens of 64,020 signal nets, 0 shorts
+drc            the deck on 77 of 384 windows (the default draw): pass
+lvs, equiv     pass
+faults         7 of 7 planted faults caught, ``utilization_off`` among them
+bench,         16 of 16 bench items (73.24 cycles per 8 pixels, latency 17),
+gatesim        24 of 24 gate-level items
+mutants,       29 of 30 and 19 of 20 caught; 99.6% lines, 99.5% branches
+coverage
+=============  ===============================================================
+
+Loop slack from the run's ``sta.tsv`` files (``scripts/loop_slack.py``), in
+ps: setup at SS in ``func``, hold at FF in ``func`` and in ``shift``. Hold
+reads the same in both modes at each corner: the same launch, tree and D
+pin check.
+
+====  ==============  ===========  ============  =================  ===========  ============
+Lane  Accumulate      Accumulate   Accumulate    Running sum        Running sum  Running sum
+      setup SS        hold FF      hold FF       setup SS           hold FF      hold FF
+                      ``func``     ``shift``                        ``func``     ``shift``
+====  ==============  ===========  ============  =================  ===========  ============
+0     +187.7          +28.9        +28.9         +220.7             +37.1        +37.1
+1     +294.4          +28.6        +28.6         +206.1             +24.0        +24.0
+2     +240.8          +21.5        +21.5         +225.1             +30.0        +30.0
+3     +149.1          +21.5        +21.5         +233.6             +20.9        +20.9
+4     +60.5           +23.0        +23.0         +233.1             +24.3        +24.3
+5     +36.5           +18.8        +18.8         +170.4             +36.3        +36.3
+6     +50.4           +24.4        +24.4         +219.1             +26.1        +26.1
+7     +269.3          +20.5        +20.5         +224.6             +24.4        +24.4
+====  ==============  ===========  ============  =================  ===========  ============
+
+Picture: ``runs/p3_layout.png``.
+
+Not run on P3
+-------------
+
+- DRC draws beyond the default one (``--seed``): 77 of the 384 windows
+  drawn.
+- The grade's ``make signoff GRADE=1g2`` from a clean checkout with this
+  flow.
+- The 1.0 grade's power and loop tables (its whole run belongs to its
+  clean-checkout proof).

@@ -54,13 +54,22 @@ release. Release 1.0's design, layout and figures are unchanged and still
 come from commit 611a70b. The 1.2 GHz grade is being built (next section).
 Its review findings G2 and G6 are covered by B1.
 
-## 1.2 GHz grade `dmas_slice_1g2` (not signed off)
+## 1.2 GHz grade `dmas_slice_1g2` (not yet released)
+
+Status of the grade, figures from run P3 (`runs/p3_grade_eco_signoff.rst`:
+the layout of P2's routed block with the ECO of commits b9cd421 to
+6ea28f9, views and records committed at 622b000): the whole `signoff run
+signoff/dmas_slice_1g2.toml` passes 30 checks with `signoff/pending`
+empty and fails only `record`, which had no row for the grade; a run with
+`--record` adds the rows (see the end of this section). Release 1.1 is
+not made. Figures through the banks, power and drop rest on the
+typical-only SRAM view and the SRAMs' stated 3.4 mW: they are estimates.
 
 The grade is the same cell at 833 ps. It has its own design description
 (`design_1g2.json`, which sets the define `DMAS_1G2`), sign-off
 configuration (`signoff/dmas_slice_1g2.toml` with the locked
 `signoff/dmas_slice_1g2.limits.toml`), build folder (`build/flow_1g2`) and
-views folder (`views_1g2/`, now holding run P2's views). Every make target takes
+views folder (`views_1g2/`, holding run P3's views). Every make target takes
 `GRADE=1g2`, for example `make signoff GRADE=1g2`; `GRADE=1g0`, the
 default, is the released grade. The functional SDC takes the core period
 from `CORE_PERIOD_PS`, which each configuration's mode and the flow set.
@@ -71,23 +80,27 @@ the settings in `flow/grade_1g2.tcl` (`doc/plan.rst`, "Speed grade at
 | Step | Run | Result |
 |---|---|---|
 | Release layout timed at 833 ps | T2 (`runs/t2_r11_at_833.rst`) | 257 endpoints miss at SS, worst -95.0 ps (bank 7's address), accumulates to -58.1 ps, lane 3's running sum -58.8 ps, stream inputs -91.1 ps; hold unchanged |
-| RTL and bench | `make function GRADE=1g2` on the RTL of 695cb0e (unchanged since), and in a CI trial of both grades on a clean clone (25 min) | lock, design, bench, mutants, coverage PASS; 12 of 12 bench runs, 73.24 cycles per 8 pixels, latency 17 |
+| RTL and bench | `make function GRADE=1g2`; P3 `bench`, `gatesim`, `mutants`, `coverage` | 16 of 16 bench items, 24 of 24 gate-level runs; 73.24 cycles per 8 pixels, latency 17; mutants 29 of 30 and 19 of 20; coverage 99.6% lines, 99.5% branches |
 | Placement | P1, commits 695cb0e and 31f28be | WNS +2.2 ps on estimates, 9.70% SLVT (5,525 loop-cone cells over the eight lanes) |
-| Clock tree | P1 | setup -7.3 ps (3 stream inputs), hold +6.2 ps; loops +46.7 to +317.1 ps, bank addresses +56.7 ps or more (estimates) |
-| Global route | P1 | 0 overflow; setup -11.7 ps (16 endpoints, `pix_ready` and `dly_valid` inputs), TNS -247.5 ps, hold +12.0 ps |
-| Detailed route | P1 | 75 min on 14 threads, 0 violations, 0 antenna faults; flow extraction: setup -4.2 ps (bank 4's address), TNS -8.4 ps, hold -9.8 ps at FF (echo stage write data) |
-| Lane regions | P1R (`runs/p1r_lane_regions.rst`) | compact lanes in order at placement; behind `lane_regions`, off, not routed |
-| Build by `make` from synthesis | P2 (`runs/p2_grade_make_and_eco.rst`), flow of 63ff160 | every stage's figures equal P1's through detailed route (82 min on 14 threads, 0 violations) |
-| Incremental ECO | P2, commit d644d87 | 98 cells added, resized or moved (83 hold, 12 slew and 2 clock buffers); 197 changed nets and 2 held ones rerouted, 63,820 nets as routed (`scripts/eco_diff.py` PASS); clean whole-block check at the fourth attempt, 0 antenna violations |
-| Sign-off timing of the final layout | P2, `signoff run --only timing` (partial) | `func`: setup +4.9 ps at SS (833 ps; estimate through the banks), hold +5.6 ps at FF; loops +36.5 ps or more; `shift`: one miss, hold -11.8 ps at FF on `core_rst_n` into the reset synchronizer |
-| Own checks | P2, `make own-checks GRADE=1g2` | scan shift, four-state, SLVT 9.75% pass; floorplan check fails (the ECO's database, rebuilt from DEF, lost the floorplan stage's property) |
+| Clock tree, global route, detailed route | P1 and P2 (`runs/p2_grade_make_and_eco.rst`, built by `make` from synthesis with equal figures) | 0 overflow; detailed route 0 violations; flow extraction -4.2 ps setup, -9.8 ps hold before the ECO |
+| Incremental ECO | P3, commits b9cd421 to 6ea28f9 | 12 slew, 2 clock and 84 hold buffers (one for `shift`'s `core_rst_n` check); 199 changed and 2 held nets rerouted, 63,819 nets as routed (`scripts/eco_diff.py` PASS); whole-block check clean at the seventh attempt |
+| Setup at SS, 833 ps | P3 `slack` | +4.9 ps (`pix_ready` input; paths through the banks are estimates); TT +75.3, FF +106.4 ps; `shift` +7,059 ps |
+| Hold, `func` and `shift` | P3 `slack` | +21.2, +13.1, +5.6 ps at SS, TT, FF in both modes |
+| Loops, one cycle, all eight lanes | P3, `scripts/loop_slack.py` on the run | setup at SS: accumulate +36.5 ps (lane 5) to +294.4 ps, running sum +170.4 ps (lane 5) or more; hold at FF +18.8 ps (lane 5's accumulate) or more, the same in both modes |
+| Ports (models, `make check-handoff GRADE=1g2`) | P3 | every budget met at 805 ps; `pix_valid` setup +42.9 ps at SS, `ahb_hwdata[2]` hold +21.0 ps at FF (`doc/integration_1g2.rst`) |
+| Clocks, electrical | P3 `clocks`, `electrical` | clock-pin slew 38.2 ps at TT; port skew 36.3 ps (limit 41.7); 0 slew or capacitance violations |
+| Static IR drop at 3.4 mW a bank | P3 `ir` | VDD 2.69%, VSS 2.85% (limit 3%; estimate) |
+| Power at TT | P3 `power` | 90.38 mW (estimate), of which leakage 1.14 mW; 1.0's leakage is not yet read |
+| Routing, DRC, LVS | P3 `routing`, `drc`, `lvs` | 0 router violations, opens or shorts on 64,020 nets; DRC pass on the default draw (77 of 384 windows); LVS pass |
+| Own checks | P3, `make own-checks GRADE=1g2` | scan shift (16 chains, 8,406 flops), four-state, SLVT 9.75% (each lane's loop cone 687 to 703 SLVT of 770 to 815 cells), floorplan (start utilization 52.1%), `eco_diff`, hand-off: all pass; the sign-off run plants 7 of 7 faults, `utilization_off` among them |
+| Whole sign-off | P3 (`signoff run signoff/dmas_slice_1g2.toml`) | 30 pass, 3 not applicable, `record` fails (no row yet) |
 
 The proofs in `tests/formal` (`make check-copies`, part of `make test`,
 18 s) show that the phase and clear copies leave the function of the
 released RTL unchanged; a copy loading on the wrong enable
 (`tests/faults/phase_copy_enable.patch`) fails them.
 
-![Routed layout of the grade, run P2 (not signed off)](runs/p2_layout.png)
+![Routed layout of the grade, run P3](runs/p3_layout.png)
 
 The grade's ECO reroutes only the nets that it changes (setting
 `eco_incremental`, off in the 1.0 grade; `doc/plan.rst` gives the method).
@@ -99,18 +112,23 @@ GRADE=1g2` runs it on the grade's layout. On a trial block (the kit's
 `gcd`, 17 nets unwired) it routed clean in two attempts with only the
 rerouted nets changed.
 
-Open for the grade: `shift` hold on `core_rst_n` (-11.8 ps at FF; the ECO
-repairs on the functional constraints only), the database properties that
-the incremental ECO drops (floorplan check), a per-lane SLVT count by cone,
-then the whole sign-off run in both modes at every corner (P2's GDS and
-its views in `views_1g2/` exist, not yet judged), the power (leakage apart) and drop at 3.4 mW, the DRC
-windows, the loop slack tables with hold at FF for both grades, the
-integration notes and release 1.1. The 1.0 grade's synthesized netlist
-and placed DEF were rebuilt with the earlier shared changes and were byte
-for byte the release's (MD5 45ce81e7 and 9f1f050b); the shared files
-changed since (`flow/settings.tcl`, `flow/eco.tcl`, `flow/backend.mk`,
-`Makefile`) keep the 1.0 flow's path as it was by reading (not yet by a rebuild), and its whole `make
-signoff` from a clean checkout has not been rerun.
+Open for the grade:
+- `record` rows for `dmas_slice_1g2` in `runs/signoff.csv` (a whole run
+  with `--record`, then commit);
+- the DRC: one draw (77 of 384 windows) on P3's layout; at least 249
+  windows are to be drawn, as for 1.0;
+- power with leakage apart for the 1.0 grade, and 1.0's loop hold table
+  at FF in both modes (from the 1.0 grade's next whole run);
+- the grade's `make signoff GRADE=1g2` from a clean checkout, which has not
+  run with this flow (P3 reran the ECO on P2's routed block), then
+  `signoff run --release` and release 1.1;
+- the 1.0 grade's clean-checkout proof (final DEF f0cc5e64 and SIGNOFF
+  PASS with `record`) on the flow of this job: started on 296f884, not
+  finished in that session (the runs records say how far it came);
+- weaknesses: the ECO's whole-block check can move a corner-spacing
+  marker from spot to spot (seven attempts in P3, four in P2); each
+  attempt reroutes all changed nets from the patched layout, and the
+  route step took about 2 h 40 min.
 
 ## Targets and results
 
