@@ -120,8 +120,12 @@ build/signoff/1g2/full`` on the final layout and the views of P3, with
 ``signoff/pending`` empty: 30 checks pass, ``frozen``, ``antenna`` and
 ``levels`` are not applicable, and ``record`` fails ("runs/signoff.csv has
 no row for dmas_slice_1g2"), so the verdict is SIGNOFF FAIL on that item
-alone. A second whole run with ``--record`` (``--out
-build/signoff/1g2/record``) writes the rows.
+alone. The second whole run, ``signoff run signoff/dmas_slice_1g2.toml
+--record -j 8 --out build/signoff/1g2/record``, on the same layout and
+views, ended SIGNOFF PASS: 30 passed, ``record`` not applicable as it
+wrote the grade's 15 figures to ``runs/signoff.csv`` (setup 0.004862 ns,
+hold 0.005559 ns, power 90.383 mW, 54,301 synthesized cells, wire length
+467,260 um, among them), the same figures as the first run.
 
 =============  ===============================================================
 Check          Figures (report of the run)

@@ -33,4 +33,4 @@ t2,2026-12-23,695cb0e (configuration and SDC of the grade; layout of REL1),"rele
 p1,2026-12-23,31f28be,"1.2 GHz grade, first run (phase and clear copies, SLVT loop cones): placement +2.2 ps on estimates with 9.70% SLVT; after the tree -7.3 ps, hold +6.2 ps; global route repaired -11.7 ps (stream inputs), 0 overflow; detailed route 0 violations, flow extraction -4.2 ps setup and -9.8 ps hold at FF; no ECO or sign-off yet",-4.2 ps (routed),-8.4 ps,-9.8 ps (FF),0,0 router violations,"20224 um2 (56%)"
 p1r,2026-12-23,b3c5a3f,"lane and crossbar regions in global placement on P1's scan database: compact lanes in order, placed +1.3 ps on estimates, 22% more wire, 1,594 more buffers; not routed",+1.3 ps (placement),0.0 ps,not run,not run,not run,19652 um2
 p2,2026-12-23,d644d87,"1.2 GHz grade by make from synthesis (P1's figures at every stage to detailed route) and the incremental ECO: 98 cells added, resized or moved, 199 nets rerouted and 63,820 as routed, clean at the fourth attempt; signoff --only timing: func setup +4.9 ps at SS, hold +5.6 ps at FF; shift hold -11.8 ps at FF (core_rst_n); floorplan own check fails on a lost database property; no whole sign-off run",+4.9 ps (sign-off SS),0.0 ps (func),-11.8 ps (shift FF),0,"0 router violations; whole-block check as the routed block (921 bare markers)",not read
-p3,2026-12-24,622b000 (P2's routed block; ECO of b9cd421 to 6ea28f9),"grade ECO with shift hold repair and database properties: 84 hold buffers, 201 nets rerouted, clean whole-block check at attempt 7, eco_diff PASS; whole sign-off: 30 pass, record failed (no row for the grade)",+4.9 ps (sign-off SS),0.0 ps,+5.6 ps (func and shift FF),0,"0 router violations (sign-off routing); DRC default draw (77 of 384 windows) and LVS pass","8840 um2 cells, 11236 um2 banks (55.5%)"
+p3,2026-12-24,622b000 (P2's routed block; ECO of b9cd421 to 6ea28f9),"grade ECO with shift hold repair and database properties: 84 hold buffers, 201 nets rerouted, clean whole-block check at attempt 7, eco_diff PASS; whole sign-off: 30 pass, record failed (no row for the grade); again with --record: SIGNOFF PASS, 30 pass, rows written",+4.9 ps (sign-off SS),0.0 ps,+5.6 ps (func and shift FF),0,"0 router violations (sign-off routing); DRC default draw (77 of 384 windows) and LVS pass","8840 um2 cells, 11236 um2 banks (55.5%)"

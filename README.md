@@ -60,9 +60,11 @@ Status of the grade, figures from run P3 (`runs/p3_grade_eco_signoff.rst`:
 the layout of P2's routed block with the ECO of commits b9cd421 to
 6ea28f9, views and records committed at 622b000): the whole `signoff run
 signoff/dmas_slice_1g2.toml` passes 30 checks with `signoff/pending`
-empty and fails only `record`, which had no row for the grade; a run with
-`--record` adds the rows (see the end of this section). Release 1.1 is
-not made. Figures through the banks, power and drop rest on the
+empty and failed only `record`, which had no row for the grade; the
+second whole run, with `--record`, ended **SIGNOFF PASS** (30 passed;
+`frozen`, `antenna`, `levels` not applicable, `record` writing the
+grade's 15 rows to `runs/signoff.csv`). Release 1.1 is not made: the
+grade's clean-checkout build, `--release` and the 1.0 proof are open. Figures through the banks, power and drop rest on the
 typical-only SRAM view and the SRAMs' stated 3.4 mW: they are estimates.
 
 The grade is the same cell at 833 ps. It has its own design description
@@ -93,7 +95,7 @@ the settings in `flow/grade_1g2.tcl` (`doc/plan.rst`, "Speed grade at
 | Power at TT | P3 `power` | 90.38 mW (estimate), of which leakage 1.14 mW; 1.0's leakage is not yet read |
 | Routing, DRC, LVS | P3 `routing`, `drc`, `lvs` | 0 router violations, opens or shorts on 64,020 nets; DRC pass on the default draw (77 of 384 windows); LVS pass |
 | Own checks | P3, `make own-checks GRADE=1g2` | scan shift (16 chains, 8,406 flops), four-state, SLVT 9.75% (each lane's loop cone 687 to 703 SLVT of 770 to 815 cells), floorplan (start utilization 52.1%), `eco_diff`, hand-off: all pass; the sign-off run plants 7 of 7 faults, `utilization_off` among them |
-| Whole sign-off | P3 (`signoff run signoff/dmas_slice_1g2.toml`) | 30 pass, 3 not applicable, `record` fails (no row yet) |
+| Whole sign-off | P3 (`signoff run signoff/dmas_slice_1g2.toml`, then again with `--record`) | first run: 30 pass, `record` fails (no row yet); with `--record`: SIGNOFF PASS, 30 pass, rows in `runs/signoff.csv` |
 
 The proofs in `tests/formal` (`make check-copies`, part of `make test`,
 18 s) show that the phase and clear copies leave the function of the
@@ -113,8 +115,6 @@ GRADE=1g2` runs it on the grade's layout. On a trial block (the kit's
 rerouted nets changed.
 
 Open for the grade:
-- `record` rows for `dmas_slice_1g2` in `runs/signoff.csv` (a whole run
-  with `--record`, then commit);
 - the DRC: one draw (77 of 384 windows) on P3's layout; at least 249
   windows are to be drawn, as for 1.0;
 - power with leakage apart for the 1.0 grade, and 1.0's loop hold table
@@ -123,8 +123,14 @@ Open for the grade:
   run with this flow (P3 reran the ECO on P2's routed block), then
   `signoff run --release` and release 1.1;
 - the 1.0 grade's clean-checkout proof (final DEF f0cc5e64 and SIGNOFF
-  PASS with `record`) on the flow of this job: started on 296f884, not
-  finished in that session (the runs records say how far it came);
+  PASS with `record`) on the flow of this job. A `make signoff
+  THREADS=8 ROUTE_THREADS=14` from a clean clone of 296f884 gave the
+  release's synthesized netlist and placed DEF byte for byte (MD5
+  45ce81e7 and 9f1f050b), the release's detailed-route markers by pass
+  (24,955 down to 0 in 12 passes), and the release's ECO (48 touched
+  nets, 63,077 unwired; first pass 24,036 markers); it was stopped in the
+  ECO's detailed route, sharing the machine with the grade's runs, so
+  its final DEF and verdict are still to be shown;
 - weaknesses: the ECO's whole-block check can move a corner-spacing
   marker from spot to spot (seven attempts in P3, four in P2); each
   attempt reroutes all changed nets from the patched layout, and the
