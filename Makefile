@@ -143,6 +143,16 @@ function:
 early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place/global.odb --out $(SIGNOFF_DIR)/early
 
+# Distinct sign-off DRC windows over the default draw and the extra draws
+# (signoff run CONFIG --only drc --seed N --out $(SIGNOFF_DIR)/drc_sN), with
+# the map of the windows not drawn; fails below DRC_MIN windows
+PYTHON_EXE ?= python3
+DRC_MIN ?= 249
+DRC_DRAWS ?= build/signoff/$(basename $(notdir $(CONFIG)))/drc $(sort $(wildcard $(SIGNOFF_DIR)/drc_s*/drc))
+.PHONY: drc-windows
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --min $(DRC_MIN) $(DRC_DRAWS)
+
 # The kit's cell LEFs in every flavour, for the loop cones' pin directions
 CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
