@@ -127,7 +127,7 @@ the power and drop figures are estimates.
    Static drop, VDD      3%     2.69% (18.8 mV)         0.31%             1.94%
    Static drop, VSS      3%     2.85% (20.0 mV)         0.15%             2.22%
    Power at TT                  90.38 mW                                  79.48 mW
-   Leakage at TT                1.14 mW                                   not read
+   Leakage at TT                1.14 mW                                   1.07 mW (F1)
    ====================  =====  ======================  ================  =============
 
 Both worst points lie at the clock buffer ``clkbuf_4_7_0_core_clk_regs``
@@ -135,6 +135,6 @@ at (88.7, 82.9) um. The grade leaves the top 0.15% of drop on VSS, a
 fifth of 1.0's share (0.78%): a top with another bump pitch or position must run
 the analysis again before it takes this grade. Of the power, the banks
 take 54.48 mW and the clock tree 6.04 mW. SLVT cells (9.75% of the
-cells) leak more than the LVT and RVT flavours of the same cells; 1.0's
-leakage on its own has not been read yet, so the difference is not given
-here.
+cells) leak more than the LVT and RVT flavours of the same cells: the grade
+leaks 1.138 mW at TT against 1.074 mW for 1.0 (run F1, the 1.0 grade's
+clean rebuild), 0.064 mW or 6% more.

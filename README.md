@@ -64,7 +64,7 @@ empty and failed only `record`, which had no row for the grade; the
 second whole run, with `--record`, ended **SIGNOFF PASS** (30 passed;
 `frozen`, `antenna`, `levels` not applicable, `record` writing the
 grade's 15 rows to `runs/signoff.csv`). Release 1.1 is not made: the
-grade's clean-checkout build, `--release` and the 1.0 proof are open. Figures through the banks, power and drop rest on the
+grade's clean-checkout build and `--release` are open; the 1.0 proof passed (run F1). Figures through the banks, power and drop rest on the
 typical-only SRAM view and the SRAMs' stated 3.4 mW: they are estimates.
 
 The grade is the same cell at 833 ps. It has its own design description
@@ -92,8 +92,8 @@ the settings in `flow/grade_1g2.tcl` (`doc/plan.rst`, "Speed grade at
 | Ports (models, `make check-handoff GRADE=1g2`) | P3 | every budget met at 805 ps; `pix_valid` setup +42.9 ps at SS, `ahb_hwdata[2]` hold +21.0 ps at FF (`doc/integration_1g2.rst`) |
 | Clocks, electrical | P3 `clocks`, `electrical` | clock-pin slew 38.2 ps at TT; port skew 36.3 ps (limit 41.7); 0 slew or capacitance violations |
 | Static IR drop at 3.4 mW a bank | P3 `ir` | VDD 2.69%, VSS 2.85% (limit 3%; estimate) |
-| Power at TT | P3 `power` | 90.38 mW (estimate), of which leakage 1.14 mW; 1.0's leakage is not yet read |
-| Routing, DRC, LVS | P3 `routing`, `drc`, `lvs` | 0 router violations, opens or shorts on 64,020 nets; DRC pass on the default draw (77 of 384 windows); LVS pass |
+| Power at TT | P3 `power`; F1 for 1.0 | 90.38 mW (estimate), of which leakage 1.138 mW; 1.0 leaks 1.074 mW |
+| Routing, DRC, LVS | P3 `routing`, `drc`, `lvs`; D1 | 0 router violations, opens or shorts on 64,020 nets; DRC pass on 20 draws, 239 of 384 windows (short of 249); LVS pass |
 | Own checks | P3, `make own-checks GRADE=1g2` | scan shift (16 chains, 8,406 flops), four-state, SLVT 9.75% (each lane's loop cone 687 to 703 SLVT of 770 to 815 cells), floorplan (start utilization 52.1%), `eco_diff`, hand-off: all pass; the sign-off run plants 7 of 7 faults, `utilization_off` among them |
 | Whole sign-off | P3 (`signoff run signoff/dmas_slice_1g2.toml`, then again with `--record`) | first run: 30 pass, `record` fails (no row yet); with `--record`: SIGNOFF PASS, 30 pass, rows in `runs/signoff.csv` |
 
@@ -114,27 +114,36 @@ GRADE=1g2` runs it on the grade's layout. On a trial block (the kit's
 `gcd`, 17 nets unwired) it routed clean in two attempts with only the
 rerouted nets changed.
 
+The 1.0 grade's clean-checkout proof on this job's flow is run F1
+(`runs/f1_frozen_proof.rst`): `make signoff THREADS=8 ROUTE_THREADS=14`
+from a clean clone of 3f7a5c6 (the last commit that changes the flow,
+constraints, RTL or the scripts that `make signoff` runs) gave the
+release's final DEF byte for byte (MD5 f0cc5e64...) and **SIGNOFF PASS**
+with `record` 17 of 17. From F1: 1.0 leaks 1.074 mW at TT, the grade
+1.138 mW (6% more); 1.0's loop table (hold at FF the same in both modes,
++27.5 ps or more) is in the F1 record.
+
+DRC draws on P3's layout (run D1, `runs/d1_grade_drc_draws.rst`): 20
+draws (the default one and `--seed` 2 to 20) each pass with 0 judged
+violations, and cover 239 distinct windows of 384 by `make drc-windows
+GRADE=1g2`, which fails below 249. The count had nearly stopped rising
+(232 after 16 draws); 115 of the 145 undrawn windows lie over the bank row.
+
 Open for the grade:
-- the DRC: one draw (77 of 384 windows) on P3's layout; at least 249
-  windows are to be drawn, as for 1.0;
-- power with leakage apart for the 1.0 grade, and 1.0's loop hold table
-  at FF in both modes (from the 1.0 grade's next whole run);
-- the grade's `make signoff GRADE=1g2` from a clean checkout, which has not
-  run with this flow (P3 reran the ECO on P2's routed block), then
-  `signoff run --release` and release 1.1;
-- the 1.0 grade's clean-checkout proof (final DEF f0cc5e64 and SIGNOFF
-  PASS with `record`) on the flow of this job. A `make signoff
-  THREADS=8 ROUTE_THREADS=14` from a clean clone of 296f884 gave the
-  release's synthesized netlist and placed DEF byte for byte (MD5
-  45ce81e7 and 9f1f050b), the release's detailed-route markers by pass
-  (24,955 down to 0 in 12 passes), and the release's ECO (48 touched
-  nets, 63,077 unwired; first pass 24,036 markers); it was stopped in the
-  ECO's detailed route, sharing the machine with the grade's runs, so
-  its final DEF and verdict are still to be shown;
+- the DRC: 239 of 384 windows drawn, short of 1.0's 249; the undrawn
+  windows are mapped in the D1 record;
+- the grade's `make signoff GRADE=1g2` from a clean checkout: a clean
+  clone of 3f7a5c6 gave P3's synthesized netlist, placed DEF and clock
+  tree database byte for byte (MD5 1bd8e29d, 90a65b52, 1ad36d6f), the
+  same global route reports and the same first detailed-route pass
+  (24,529 markers); it was held and ended in detailed route, sharing the
+  machine with F1, so its final DEF and verdict are still to be shown;
+  then `signoff run --release` and release 1.1;
 - weaknesses: the ECO's whole-block check can move a corner-spacing
   marker from spot to spot (seven attempts in P3, four in P2); each
   attempt reroutes all changed nets from the patched layout, and the
-  route step took about 2 h 40 min.
+  route step took about 2 h 40 min; two detailed routes (23 and 25 GB)
+  do not fit the machine's 47 GB together.
 
 ## Targets and results
 
