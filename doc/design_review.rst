@@ -342,6 +342,15 @@ exists, and the other rows stay open until the grade's job runs them.
      - Run P3: the floorplan check passes on the final database (start
        utilization 52.1%), and the planted ``utilization_off`` fault fails
        it.
+   * - G10
+     - Found by run D1: sign-off's DRC draws on the grade's layout reach
+       few new windows after about 16 draws (232 after 16, 239 after 20),
+       and rarely reach the bank row, where the SRAMs are black boxes.
+     - minor
+     - Open: the grade's draws cover 239 of 384 windows, short of 1.0's
+       249; ``make drc-windows`` counts them and maps the undrawn ones.
+     - Run D1 (``runs/d1_grade_drc_draws.rst``): 20 draws, 0 judged
+       violations; the count fails against 249.
 
 The reading did not adopt one point. It called the size goal of 100,000
 cells too kind, since sign-off allows 1.5 times the goal. The goal stays at
