@@ -347,10 +347,14 @@ exists, and the other rows stay open until the grade's job runs them.
        few new windows after about 16 draws (232 after 16, 239 after 20),
        and rarely reach the bank row, where the SRAMs are black boxes.
      - minor
-     - Open: the grade's draws cover 239 of 384 windows, short of 1.0's
-       249; ``make drc-windows`` counts them and maps the undrawn ones.
+     - Covered: 17 more draws (run D2) bring the grade's draws to 254 of
+       384 windows, at least 1.0's 249; ``make drc-windows`` counts them
+       and maps the 130 undrawn ones, 108 of them over the bank row. The
+       draw still reaches the bank row rarely.
      - Run D1 (``runs/d1_grade_drc_draws.rst``): 20 draws, 0 judged
-       violations; the count fails against 249.
+       violations, 239 windows, the count fails against 249. Run D2
+       (``runs/d2_grade_drc_draws_more.rst``): 37 draws in all, 0 judged
+       violations in each, 254 windows, the count passes.
 
 The reading did not adopt one point. It called the size goal of 100,000
 cells too kind, since sign-off allows 1.5 times the goal. The goal stays at

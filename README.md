@@ -93,7 +93,7 @@ the settings in `flow/grade_1g2.tcl` (`doc/plan.rst`, "Speed grade at
 | Clocks, electrical | P3 `clocks`, `electrical` | clock-pin slew 38.2 ps at TT; port skew 36.3 ps (limit 41.7); 0 slew or capacitance violations |
 | Static IR drop at 3.4 mW a bank | P3 `ir` | VDD 2.69%, VSS 2.85% (limit 3%; estimate) |
 | Power at TT | P3 `power`; F1 for 1.0 | 90.38 mW (estimate), of which leakage 1.138 mW; 1.0 leaks 1.074 mW |
-| Routing, DRC, LVS | P3 `routing`, `drc`, `lvs`; D1 | 0 router violations, opens or shorts on 64,020 nets; DRC pass on 20 draws, 239 of 384 windows (short of 249); LVS pass |
+| Routing, DRC, LVS | P3 `routing`, `drc`, `lvs`; D1, D2 | 0 router violations, opens or shorts on 64,020 nets; DRC pass with 0 judged violations on each of 37 draws, 254 distinct windows of 384 (at least 1.0's 249); LVS pass |
 | Own checks | P3, `make own-checks GRADE=1g2` | scan shift (16 chains, 8,406 flops), four-state, SLVT 9.75% (each lane's loop cone 687 to 703 SLVT of 770 to 815 cells), floorplan (start utilization 52.1%), `eco_diff`, hand-off: all pass; the sign-off run plants 7 of 7 faults, `utilization_off` among them |
 | Whole sign-off | P3 (`signoff run signoff/dmas_slice_1g2.toml`, then again with `--record`) | first run: 30 pass, `record` fails (no row yet); with `--record`: SIGNOFF PASS, 30 pass, rows in `runs/signoff.csv` |
 
@@ -123,15 +123,17 @@ with `record` 17 of 17. From F1: 1.0 leaks 1.074 mW at TT, the grade
 1.138 mW (6% more); 1.0's loop table (hold at FF the same in both modes,
 +27.5 ps or more) is in the F1 record.
 
-DRC draws on P3's layout (run D1, `runs/d1_grade_drc_draws.rst`): 20
-draws (the default one and `--seed` 2 to 20) each pass with 0 judged
-violations, and cover 239 distinct windows of 384 by `make drc-windows
-GRADE=1g2`, which fails below 249. The count had nearly stopped rising
-(232 after 16 draws); 115 of the 145 undrawn windows lie over the bank row.
+DRC draws on P3's layout (runs D1 and D2, `runs/d1_grade_drc_draws.rst`,
+`runs/d2_grade_drc_draws_more.rst`): 37 draws (the default one and
+`--seed` 2 to 28, 46 to 51 and 71 to 73) each pass with 0 judged
+violations, and cover **254 distinct windows of 384** by `make drc-windows
+GRADE=1g2` (which fails below 249: it failed at 239 after D1's 20 draws).
+The draw favours windows with more signal wires, so the count rises
+slowly (239 after 20 draws, 247 after 31); 108 of the 130 undrawn windows
+lie over the bank row, the rest at the north edge and in the keep-out.
+The records map them.
 
 Open for the grade:
-- the DRC: 239 of 384 windows drawn, short of 1.0's 249; the undrawn
-  windows are mapped in the D1 record;
 - the grade's `make signoff GRADE=1g2` from a clean checkout: a clean
   clone of 3f7a5c6 gave P3's synthesized netlist, placed DEF and clock
   tree database byte for byte (MD5 1bd8e29d, 90a65b52, 1ad36d6f), the
@@ -263,8 +265,8 @@ Open:
   which gives 73.24 at 941 and at 833 ps (B1);
 - the status refresh has no event of its own at the ports, so the bench
   covers its phase only through the `hclk` sweep;
-- the 1.2 GHz grade is planned and not built (review findings G1, G3, G4
-  and G5 open).
+- the 1.2 GHz grade is built and signed off as a layout (run P3), not yet
+  released (section "1.2 GHz grade" above).
 
 ## Tools
 
