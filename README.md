@@ -134,18 +134,20 @@ lie over the bank row, the rest at the north edge and in the keep-out.
 The records map them.
 
 Open for the grade:
-- the grade's `make signoff GRADE=1g2` from a clean checkout: a clean
-  clone of 3f7a5c6 gave P3's synthesized netlist, placed DEF and clock
-  tree database byte for byte (MD5 1bd8e29d, 90a65b52, 1ad36d6f), the
-  same global route reports and the same first detailed-route pass
-  (24,529 markers); it was held and ended in detailed route, sharing the
-  machine with F1, so its final DEF and verdict are still to be shown;
-  then `signoff run --release` and release 1.1;
+- the grade's `make signoff GRADE=1g2` from a clean checkout (run G11,
+  `runs/g11_grade_clean_build.rst`): a clean clone of 3f7a5c6 gave P3's
+  synthesized netlist, placed DEF, clock-tree database, route passes, ECO
+  attempts and **final DEF byte for byte (MD5 1addb448...)**, so the DRC
+  draws of D1 and D2 stand for it; its own checks (scan shift, four-state,
+  SLVT 9.75%, floorplan, `eco_diff`, hand-off) pass. Its whole `signoff
+  run` had started but not ended when this was written; then `signoff run
+  --release` and release 1.1;
 - weaknesses: the ECO's whole-block check can move a corner-spacing
-  marker from spot to spot (seven attempts in P3, four in P2); each
-  attempt reroutes all changed nets from the patched layout, and the
-  route step took about 2 h 40 min; two detailed routes (23 and 25 GB)
-  do not fit the machine's 47 GB together.
+  marker from spot to spot (seven attempts in P3 and G11, four in P2);
+  each attempt reroutes all changed nets from the patched layout, and the
+  route step took 3 h 8 min in G11; a clean build of the grade takes
+  about 6 h 40 min alone, more than one working session, and two detailed
+  routes (23 and 25 GB) do not fit the machine's 47 GB together.
 
 ## Targets and results
 
