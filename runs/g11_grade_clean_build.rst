@@ -43,7 +43,22 @@ Final GDS                      the same 13,094,223 records as P3's; only
 Since the final DEF is P3's, the DRC draws of runs D1 and D2 (on P3's
 layout) stand for this build.
 
-Not yet shown in this record: the views FF step, the own checks and the
-whole ``signoff run`` of ``make signoff``; then ``signoff run
-signoff/dmas_slice_1g2.toml --release``. The session ended the build in
-its views step.
+Rest of ``make signoff``: views FF 147 s; own checks all pass (scan
+shift 16 chains and 8,406 flops; four-state on the RTL and the final
+netlist; SLVT 9.75%, each lane's loop cone 84.5% to 90.1% SLVT; floorplan
+rules; ``eco_diff``: only the 201 rerouted nets differ, 63,819 as routed;
+hand-off: HANDOFF PASS, ``pix_valid`` setup +42.9 ps at SS, ``ahb_hwdata[2]``
+hold +21.0 ps at FF). The whole ``signoff run signoff/dmas_slice_1g2.toml``
+then ended::
+
+    PASS  drc          3 of 3 items passed, 1204 s
+    PASS  faults       7 of 7 items passed, 417 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dmas_slice_1g2: 30 passed; not applicable: lock, frozen, antenna, levels
+
+``record`` 17 of 17: every recorded figure of the grade equals P3's row in
+``runs/signoff.csv``. ``lock`` is not applicable in the clone, which holds
+no lock to compare with; it passes in the project's checkout (CI).
+
+Not yet run: ``signoff run signoff/dmas_slice_1g2.toml --release`` on this
+build, the second step of release 1.1.

@@ -37,4 +37,4 @@ p3,2026-12-24,622b000 (P2's routed block; ECO of b9cd421 to 6ea28f9),"grade ECO 
 f1,2026-12-24,3f7a5c6 (1.0 grade),"1.0 grade by make signoff from a clean clone on this job's flow: final DEF byte for byte the release's (f0cc5e64), SIGNOFF PASS with record 17 of 17; leakage 1.074 mW at TT; loop hold at FF the same in both modes",+13.0 ps (sign-off SS),0.0 ps,+3.6 ps (shift FF),0,"0 router violations; DRC default draw pass","as released"
 d1,2026-12-24,ca9c62a (P3's layout),"sign-off DRC draws on the grade's layout, default and --seed 2 to 20: every draw passes with 0 judged violations; 239 distinct windows of 384 (make drc-windows fails below 249)",not run,not run,not run,not run,"0 judged DRC violations on 239 windows",not read
 d2,2026-12-24,e479b95 (P3's layout),"more sign-off DRC draws on the grade's layout, --seed 21 to 28, 46 to 51, 71 to 73: every draw passes with 0 judged violations; with D1's 20 draws, 254 distinct windows of 384 (make drc-windows passes against 249)",not run,not run,not run,not run,0 judged DRC violations on 254 windows,not read
-g11,2026-12-24,"3f7a5c6 (clean clone, grade)","the grade by make signoff GRADE=1g2 from a clean clone, over two sessions (restarted at detailed route): synthesized netlist, placed DEF, route passes, ECO attempts (clean at the seventh) and final DEF byte for byte P3's (1addb448); own checks pass; the whole signoff run not yet ended",as P3,as P3,as P3,0,0 router violations (as P3),as P3
+g11,2026-12-24,"3f7a5c6 (clean clone, grade)","the grade by make signoff GRADE=1g2 from a clean clone, over two sessions (restarted at detailed route): synthesized netlist, placed DEF, route passes, ECO attempts (clean at the seventh) and final DEF byte for byte P3's (1addb448); own checks pass; SIGNOFF PASS, 30 passed, record 17 of 17; --release not yet run",as P3,as P3,as P3,0,0 router violations (as P3),as P3

@@ -64,7 +64,9 @@ empty and failed only `record`, which had no row for the grade; the
 second whole run, with `--record`, ended **SIGNOFF PASS** (30 passed;
 `frozen`, `antenna`, `levels` not applicable, `record` writing the
 grade's 15 rows to `runs/signoff.csv`). Release 1.1 is not made: the
-grade's clean-checkout build and `--release` are open; the 1.0 proof passed (run F1). Figures through the banks, power and drop rest on the
+grade's clean-checkout build passed (run G11: P3's final DEF byte for
+byte, SIGNOFF PASS, `record` 17 of 17) and the 1.0 proof passed (run F1);
+`--release` on the grade is open. Figures through the banks, power and drop rest on the
 typical-only SRAM view and the SRAMs' stated 3.4 mW: they are estimates.
 
 The grade is the same cell at 833 ps. It has its own design description
@@ -139,9 +141,10 @@ Open for the grade:
   synthesized netlist, placed DEF, clock-tree database, route passes, ECO
   attempts and **final DEF byte for byte (MD5 1addb448...)**, so the DRC
   draws of D1 and D2 stand for it; its own checks (scan shift, four-state,
-  SLVT 9.75%, floorplan, `eco_diff`, hand-off) pass. Its whole `signoff
-  run` had started but not ended when this was written; then `signoff run
-  --release` and release 1.1;
+  SLVT 9.75%, floorplan, `eco_diff`, hand-off) pass, and its whole
+  `signoff run` ended **SIGNOFF PASS** (30 passed, `record` 17 of 17).
+  Still open: `signoff run signoff/dmas_slice_1g2.toml --release` on that
+  build, then release 1.1 named here;
 - weaknesses: the ECO's whole-block check can move a corner-spacing
   marker from spot to spot (seven attempts in P3 and G11, four in P2);
   each attempt reroutes all changed nets from the patched layout, and the
