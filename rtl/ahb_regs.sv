@@ -87,8 +87,9 @@ module ahb_regs (
       last_beat <= ahb_hwdata[8:0];
   end
 
-  // START is refused while the core is seen in reset
-  assign start_send = write_phase & (write_index == CTRL) & ahb_hwdata[0] & !core_in_reset;
+  // START is refused while the core is seen in reset, and a write whose data
+  // phase ends in a fabric reset has no effect
+  assign start_send = write_phase & (write_index == CTRL) & ahb_hwdata[0] & hresetn & !core_in_reset;
   assign start_geometry = {last_pixel, last_beat};
 
   // Status copy from the core

@@ -4,7 +4,9 @@
 // echo beat is not yet in its bank makes all lanes wait, while one beyond the
 // line's echo or already overwritten is read anyway and counted. We also
 // track the lowest beat that each lane read over its current and previous
-// pixel, and the minimum over the lanes bounds the echo intake.
+// pixel, and the minimum over the lanes bounds the echo intake. While the
+// lanes wait, the echo port may take beats beyond that bound, but only up to
+// the lowest beat that a waiting lane waits for.
 
 module delay_front #(
   parameter int LANES = 8
@@ -28,10 +30,12 @@ module delay_front #(
   input  logic [15:0]          committed,
   input  logic [15:0]          committed_less_row,
   input  logic [15:0]          staged,
+  input  logic [15:0]          echo_taken,
 
   output logic                 steps_done,
   output logic                 pixel_take,
-  output logic                 lanes_waiting,
+  output logic                 release_now,
+  output logic                 release_after,
   output logic                 echo_wait,
   output logic [3:0]           window_error_count,
   output logic [10:0]          beat_limit,
@@ -161,6 +165,10 @@ module delay_front #(
   logic [LANES-1:0]       lane_wait;
   logic [LANES-1:0]       read_error;
   logic [LANES-1:0][10:0] lane_bound;
+  logic [LANES-1:0]       lane_waited;
+  logic [LANES-1:0]       at_or_below;
+  logic [LANES-1:0]       below;
+  logic                   lanes_waiting;
   logic                   wait_for_echo;
   logic                   intake_open;
   logic                   blocked;
@@ -207,6 +215,18 @@ module delay_front #(
     assign beyond = carry ? (row >= line_last_beat) : (row > line_last_beat);
     assign overwritten = {beat + 10'd32, channel} < staged;
     assign lane_wait[lane] = lane_active[lane] & !in_banks & !beyond;
+
+    // Awaited beat of a lane that waited in the previous cycle. No step was
+    // taken since, so main_beat and the channel still give its position.
+    always_ff @(posedge clk) begin
+      if (reset | line_start)
+        lane_waited[lane] <= 1'b0;
+      else
+        lane_waited[lane] <= intake_open & lane_wait[lane];
+    end
+
+    assign at_or_below[lane] = !lane_waited[lane] | (echo_taken <= {beat, channel});
+    assign below[lane] = !lane_waited[lane] | (echo_taken < {beat, channel});
 
     // Toward the banks
     logic       valid_reg;
@@ -291,14 +311,18 @@ module delay_front #(
   assign pixel_take = accept & |(lane_active & lane_last);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      lanes_waiting <= 1'b0;
+    if (reset)
       echo_wait <= 1'b0;
-    end else begin
-      lanes_waiting <= blocked;
+    else
       echo_wait <= blocked & !intake_slot;
-    end
   end
+
+  // Release of the echo hold-back while the lanes wait: the next echo beat
+  // is admitted only while its position, echo_taken without a transfer in
+  // this cycle or one more with it, is at or below every awaited position.
+  assign lanes_waiting = |lane_waited;
+  assign release_now = lanes_waiting & &at_or_below;
+  assign release_after = lanes_waiting & &below;
 
   always_ff @(posedge clk) begin
     if (accept)

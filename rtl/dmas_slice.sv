@@ -184,8 +184,10 @@ module dmas_slice #(
 
   // Echo staging
   logic [10:0]   beat_limit;
-  logic          lanes_waiting;
+  logic          release_now;
+  logic          release_after;
   logic          output_full;
+  logic [15:0]   echo_taken;
   logic [15:0]   committed;
   logic [15:0]   committed_less_row;
   logic [15:0]   staged;
@@ -207,8 +209,10 @@ module dmas_slice #(
     .line_last_beat     (line_last_beat),
     .write_slot         (write_slot),
     .beat_limit         (beat_limit),
-    .lanes_waiting      (lanes_waiting),
+    .release_now        (release_now),
+    .release_after      (release_after),
     .output_full        (output_full),
+    .taken              (echo_taken),
     .committed          (committed),
     .committed_less_row (committed_less_row),
     .staged             (staged),
@@ -251,9 +255,11 @@ module dmas_slice #(
     .committed          (committed),
     .committed_less_row (committed_less_row),
     .staged             (staged),
+    .echo_taken         (echo_taken),
     .steps_done         (steps_done),
     .pixel_take         (pixel_take),
-    .lanes_waiting      (lanes_waiting),
+    .release_now        (release_now),
+    .release_after      (release_after),
     .echo_wait          (echo_wait),
     .window_error_count (window_error_count),
     .beat_limit         (beat_limit),

@@ -3,8 +3,8 @@
 // i mod 8 and consecutive beats never share a holding register. Every write
 // slot empties all holding registers into their banks, and the commit count
 // T then catches up with the staged count. The port holds back beat k while
-// k reaches beat_limit (unless the lanes wait for echo) and while the pixel
-// output is full.
+// k reaches beat_limit, unless the lanes wait for that beat or a later one,
+// and while the pixel output is full.
 
 module echo_stage (
   input  logic          clk,
@@ -22,9 +22,11 @@ module echo_stage (
   input  logic [8:0]    line_last_beat,
   input  logic          write_slot,
   input  logic [10:0]   beat_limit,
-  input  logic          lanes_waiting,
+  input  logic          release_now,
+  input  logic          release_after,
   input  logic          output_full,
 
+  output logic [15:0]   taken,
   output logic [15:0]   committed,
   output logic [15:0]   committed_less_row,
   output logic [15:0]   staged,
@@ -37,13 +39,13 @@ module echo_stage (
 
   // Port beat count and hold-back
   logic        transfer;
-  logic [15:0] taken;
   logic [15:0] remaining;
   logic [9:0]  beat_index;
   logic        row_ends;
   logic        hold_now;
   logic        hold_after_row;
   logic        hold_next;
+  logic        release_next;
   logic        more_next;
 
   assign transfer = echo_valid & echo_ready;
@@ -70,13 +72,14 @@ module echo_stage (
   assign hold_now = !beat_limit[10] & (beat_index >= beat_limit[9:0]);
   assign hold_after_row = !beat_limit[10] & ((beat_index + 10'd1) >= beat_limit[9:0]);
   assign hold_next = row_ends ? hold_after_row : hold_now;
+  assign release_next = transfer ? release_after : release_now;
   assign more_next = (remaining != 16'd0) & !(transfer & (remaining == 16'd1));
 
   always_ff @(posedge clk) begin
     if (port_reset)
       echo_ready <= 1'b0;
     else
-      echo_ready <= line_active & more_next & (!hold_next | lanes_waiting) & !output_full;
+      echo_ready <= line_active & more_next & (!hold_next | release_next) & !output_full;
   end
 
   // Port register

@@ -4,7 +4,7 @@
 # scales with the clock (3 mW x 1.2 / 1.0625).
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0
