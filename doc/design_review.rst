@@ -164,11 +164,13 @@ The last column names the bench run (``+test=NAME``) or the flow run in
        beats ahead and the lanes read overwritten words.
      - serious
      - The echo is held while a beat would overwrite the lowest beat that a
-       lane read in its current or previous pixel, and released while the
-       lanes wait for echo. The specification requires depths that never
-       decrease along a lane.
+       lane read in its current or previous pixel. While the lanes wait for
+       echo it is released up to the lowest awaited beat and no further.
+       The specification requires depths that never decrease along a lane.
      - ``overrun``: free-running echo at full rate held at the window
-       limit, no window error, every pixel right.
+       limit, no window error, every pixel right. Its last six lines wait
+       at the far edge of the window, and no beat past the awaited one may
+       be taken.
    * - 17
      - After a core reset alone, a front end that keeps its pending beat
        offers channel 5 of beat 100 as the next line's channel 0. The
@@ -356,7 +358,5 @@ exists, and the other rows stay open until the grade's job runs them.
        (``runs/d2_grade_drc_draws_more.rst``): 37 draws in all, 0 judged
        violations in each, 254 windows, the count passes.
 
-The reading did not adopt one point. It called the size goal of 100,000
-cells too kind, since sign-off allows 1.5 times the goal. The goal stays at
-twice the estimate in both grades, because synthesis settings alone move
-the count by half.
+The size goal is the estimate of 50,000 cells in both grades, and
+sign-off's ``size`` check allows 1.5 times the goal, 75,000 cells.

@@ -243,11 +243,13 @@ power-up both are asserted, and ``hresetn`` must stay low until at least
 - ``core_rst_n`` is asynchronous and is synchronized to ``core_clk`` for
   assertion and release. ``echo_ready``, ``dly_ready`` and ``pix_valid`` are
   low from the third ``core_clk`` edge after it falls, and the core leaves
-  reset at the third edge after it rises. A core reset alone abandons the
-  running and queued lines, while the registers keep their contents.
+  reset at the third edge after it rises. It must stay low for at least 6
+  ``core_clk`` cycles. A core reset alone abandons the running and queued
+  lines, while the registers keep their contents.
 - ``hresetn`` is released synchronously to ``hclk``, and the register file
   serves the first transfer after it rises. A fabric reset alone returns the
-  registers to their reset values while a running line goes on.
+  registers to their reset values while a running line goes on, and a write
+  whose data phase it cuts has no effect.
 
 The echo and delay streams carry no line or channel marker, so after a core
 reset both sources must be flushed and restarted at a line boundary before

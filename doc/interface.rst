@@ -117,7 +117,7 @@ line's counts. Such beats wait at the port until the next line starts.
 START may be written while a line runs. The core then keeps that line's
 geometry and starts it at the first edge after the running line ends, with no
 gap for the clock crossing. One such line can be queued in the core. The
-readies of a new line rise two edges after it starts.
+readies of a new line rise at the edge after it starts.
 
 Echo beats
 ----------
@@ -160,8 +160,9 @@ that is still needed. For each lane, let K_L be the lowest beat index that
 the lane has read during its current pixel and during its previous pixel of
 the line (0 while the lane is on its first pixel). Lanes with no pixel left
 in the line do not count. The slice does not take echo beat k of any channel
-while k >= min(K_L) + 32, unless the lanes are waiting for echo that has not
-yet been written. This rule never deadlocks, because a wait releases it.
+while k >= min(K_L) + 32, unless the lanes wait for that beat or for one
+that comes after it in the echo stream. This rule never deadlocks, because a
+wait releases it up to the awaited beat.
 
 Legal traffic keeps to three rules, and then no window error occurs and the
 pixels depend only on the data, not on timing:
@@ -196,10 +197,13 @@ one beat each.
 Throughput and latency
 ----------------------
 
-Every eighth core cycle is a write slot, in which no delay beat is taken. In
-the other cycles the slice takes one delay beat when one is offered, so a
-line runs at 7 steps per 8 cycles and 64 x 8/7 = 73.1 cycles per pixel per
-lane. The latency of a pixel is counted from the transfer of the delay beat
+Every eighth core cycle is a write slot, in which the banks write and the
+lanes read nothing, so a line runs at 7 steps per 8 cycles and 64 x 8/7 =
+73.1 cycles per pixel per lane. The delay port holds up to two beats ahead
+of the lanes, and ``dly_ready`` is high while it holds at most one. A delay
+stream offered in every cycle is therefore refused in each write slot, and
+after a cycle without a beat the port may take one in the write slot as
+well. The latency of a pixel is counted from the transfer of the delay beat
 that carries its channel-63 entry to the transfer of its pixel beat, less the
 write slots in between. It is at most 28 cycles for every pixel whose entries
 all find their echo already written while ``pix_ready`` is high. A wait for
@@ -216,11 +220,11 @@ Backpressure
 
 The pixel output has room for 16 pixels, counting those still in the lanes,
 those in its FIFO and the two in its output stage (the port register and a
-skid register behind it). A place is taken when the delay beat with a
-pixel's channel-63 entry is transferred and given back one edge after the
-pixel beat is transferred. The slice takes no delay beat that would need a
-place while none is free, so a low ``pix_ready`` stops the delay stream with
-no pixel lost. While the delay stream is stopped by
+skid register behind it). A place is taken when the lanes take the step
+with a pixel's channel-63 entry, up to two delay beats after that beat's
+transfer, and given back one edge after the pixel beat is transferred. The
+lanes take no step while no place is free, so a low ``pix_ready`` stops the
+delay stream with no pixel lost. While the delay stream is stopped by
 backpressure the echo stream is stopped too. Together with the window rule
 this keeps a long low ``pix_ready`` from overwriting beats that the stalled
 pixels still need.
@@ -269,7 +273,9 @@ ignore writes.
      - ECHO_WAIT
      - R
      - bits 23:0: cycles, write slots aside, in which the lanes waited for
-       echo, saturating
+       echo, saturating. A wait is counted from the cycle in which the
+       waiting step is due until the lanes go on, 2 to 9 cycles after the
+       awaited echo beat is transferred.
    * - 0x01C
      - OUTPUT_STALL
      - R
@@ -299,7 +305,9 @@ ignore writes.
 CORE_RESET and START_BUSY are the fabric's own. The other status bits and
 the four counters are a copy of the core's, refreshed continuously. A read
 that starts 12 or more ``hclk`` cycles after an event in the core shows it.
-CORE_RESET follows the core's reset state within 3 ``hclk`` cycles. The core clears
+The core is in reset from the fourth ``core_clk`` edge after ``core_rst_n``
+falls to the third after it rises, and CORE_RESET follows that state within
+3 ``hclk`` cycles. The core clears
 WINDOW_ERRORS, ECHO_WAIT, OUTPUT_STALL, WINDOW_ERROR and START_DROPPED when a
 line starts, so after a line ends they describe that line. A core reset
 clears them and LINES_DONE. After a fabric reset they read 0 until the next
@@ -348,7 +356,7 @@ so an echo or delay beat transferred before then is taken by logic that is
 not yet in reset and is then discarded. A pixel beat transferred before then
 is a real pixel of the abandoned line. They stay low until a line starts after the reset.
 The core leaves reset at the third ``core_clk`` edge after ``core_rst_n``
-rises.
+rises. ``core_rst_n`` must stay low for at least 6 ``core_clk`` cycles.
 
 After a core reset the echo and delay sources must be flushed and restarted
 at a line boundary before the next START, because the streams have no line
@@ -371,8 +379,9 @@ request that the core then reports as START_DROPPED.
 The fabric reset ``hresetn`` is released synchronously to ``hclk``, and the
 register file is ready in the first ``hclk`` cycle after it rises. A fabric
 reset alone returns PIXELS and BEATS to 0 and the status copy to 0, while a
-running line goes on with the geometry it took at START. A START that is
-crossing when the fabric enters reset completes its handshake. While
+running line goes on with the geometry it took at START. A write whose data
+phase ends while ``hresetn`` is low has no effect, START included. A START that is crossing when the fabric enters reset completes its
+handshake. While
 ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
 
 Test mode

@@ -156,9 +156,12 @@ The echo stream is held back so that legal traffic never overwrites a beat
 still needed. Each lane keeps the lowest beat index it read in its current
 and its previous pixel, and the echo is not taken 32 or more beats above the
 lowest of these. Because depths never decrease along a lane, no later read
-of a lane goes below its previous pixel's, so this is enough. A wait for echo
-releases the hold, so a delay calculator that breaks the rules gets counted
-window errors, never a deadlock.
+of a lane goes below its previous pixel's, so this is enough. While the
+lanes wait for echo, the hold is lifted for the beats up to the lowest
+awaited one and no further, so a delay calculator that breaks the rules gets
+counted window errors, never a deadlock. Each waiting lane's awaited beat
+position is compared with the port's beat count directly, which keeps a
+minimum over the lanes off the ``echo_ready`` path.
 
 Every bank is a wrapper ``bank_sram`` around ``fakeram_256x128`` (16.72 x
 84 um, pins on one long edge on M4, read data in the lower 37 um, address and
@@ -210,6 +213,10 @@ Units
    * - Wrappers
      - ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - ICG cell, synchronizer, reset synchronizer
+   * - Register copy
+     - ``copy_register``
+     - a register of ``WIDTH`` bits that takes ``d`` at a ``clk`` edge while
+       ``load`` is high, with no reset
 
 Clocks and resets
 -----------------
@@ -284,8 +291,8 @@ floorplan stage and ``make check-floorplan`` report the starting
 utilization against the 52% target.
 
 The keep-out for the process and temperature monitor is a square at the
-northeast corner with a side of one fifth of the core height, rounded up to
-the row grid. For the 156.06 um core that is 118 rows, 31.86 um. It holds no
+northeast corner with a side of one fifth of the die height, rounded up to
+the row grid. For the 158.22 um die that is 118 rows, 31.86 um. It holds no
 pins, cells, SRAMs, signal routing or power straps and is left free in the
 abstract LEF.
 
@@ -388,7 +395,10 @@ the global-route estimate fell short, closed by repair after global
 routing, and what remains open lies in the clock tree's routing rule and
 the back end (see the README). Any later RTL
 change needs a reason from a report, a review finding or a failing test,
-written in its commit message.
+written in its commit message. Besides the 1.2 GHz grade's register copies,
+which sit behind ``DMAS_1G2``, one such change was made (commit b289cfc):
+the repair of the echo release during a wait and of the START that a
+fabric reset could make from a cut CTRL write. Both grades carry it.
 
 Speed grade at 1.2 GHz
 ----------------------

@@ -39,6 +39,7 @@ module dmas_slice_tb;
   localparam int FLAT   = 3;
   localparam int WINDOW = 4;
   localparam int CASE   = 5;
+  localparam int FAR    = 6;
 
   // Inputs change this long after the clock edge. Verilator can apply a
   // bench's nonblocking assignment before the design's flops sample at the
@@ -377,8 +378,9 @@ module dmas_slice_tb;
   endfunction
 
   // Rules for legal traffic, applied to what the bench generates. A span of
-  // 31 beat indices could be read as 32 beats, so we keep to 30.
-  function automatic int legal_breaches();
+  // 31 beat indices could be read as 32 beats, so we keep to 30 except in
+  // the line that waits at the far edge of the window.
+  function automatic int legal_breaches(input int widest_span);
     int breaches;
     int low[];
     int high[];
@@ -406,7 +408,7 @@ module dmas_slice_tb;
         if (low[pixel] < span_low) span_low = low[pixel];
         if (high[pixel] > span_high) span_high = high[pixel];
       end
-      if (span_high - span_low > 30) breaches++;
+      if (span_high - span_low > widest_span) breaches++;
     end
     return breaches;
   endfunction
@@ -507,8 +509,8 @@ module dmas_slice_tb;
     int           index;
     int           lane_pixel;
     int           channel;
-    if (legal && legal_breaches() != 0) begin
-      fail($sformatf("bench generator broke the traffic rules %0d times", legal_breaches()));
+    if (legal && legal_breaches(30) != 0) begin
+      fail($sformatf("bench generator broke the traffic rules %0d times", legal_breaches(30)));
     end
     line = add_line_record(build_pixels, build_beats);
     beat_samples = 8 * build_beats;
@@ -597,12 +599,27 @@ module dmas_slice_tb;
         shape_spread(0, 152, 100, 32);
         keep_lanes_rising();
         for (int channel = 0; channel < channel_count; channel++) set_entry(request_pixels - 1, channel, 8 * request_beats - 2, pick(data_state, 0, 15));
-        if (legal_breaches() != 0) fail("bench generator broke the traffic rules on the window line");
+        if (legal_breaches(30) != 0) fail("bench generator broke the traffic rules on the window line");
         set_entry(request_pixels - 2, 17, 8 * request_beats - 1, 9);
+      end
+      FAR: begin
+        // Every entry reads beat K, except lane 0's pixels 16 and 24 on one
+        // channel, which read beat K + 31. Pixels 16 to 31 then span the
+        // whole window.
+        for (int pixel = 0; pixel < build_pixels; pixel++) begin
+          for (int channel = 0; channel < channel_count; channel++) begin
+            set_entry(pixel, channel, 8 * request_value[0] - 1 + pick(data_state, 0, 7), pick(data_state, 0, 15));
+          end
+        end
+        set_entry(16, request_value[1], 8 * (request_value[0] + 31) - 1 + pick(data_state, 0, 7), pick(data_state, 0, 15));
+        set_entry(24, request_value[1], 8 * (request_value[0] + 31) - 1 + pick(data_state, 0, 7), pick(data_state, 0, 15));
+        keep_lanes_rising();
+        if (legal_breaches(31) != 0) fail("bench generator broke the traffic rules on the far-edge line");
       end
       default: fail("unknown line shape");
     endcase
-    commit_line(request_shape != WINDOW && (request_shape != FLAT || request_value[0] <= 8 * request_beats - 2), request_line);
+    commit_line(request_shape != WINDOW && request_shape != FAR && (request_shape != FLAT || request_value[0] <= 8 * request_beats - 2),
+                request_line);
   endfunction
 
   // Vectors from the reference model, checked against the bench's own sums
@@ -652,6 +669,11 @@ module dmas_slice_tb;
   int       ready_percent;
   bit       ready_hold_low;
   int       echo_limit;
+  int       echo_release_after;
+  int       echo_release_cycles;
+  int       echo_release_wait;
+  bit       release_delay_taken;
+  bit       release_echo_taken;
   bit       flush_request;
   bit       timing_on;
   bit       backpressure_watch;
@@ -819,6 +841,23 @@ module dmas_slice_tb;
     delay_idle_edges = (dly_valid && !delay_transfer) ? delay_idle_edges + 1 : 0;
     stalled_edges = stall ? stalled_edges + 1 : 0;
     if (backpressure_watch && delay_idle_edges > 64 && stalled_edges > 64 && echo_transfer) echo_during_stop++;
+
+    // The echo beat held at echo_limit is released a set number of edges
+    // after both a chosen delay beat and the echo beat before it are taken,
+    // whichever comes later
+    if (echo_release_after >= 0) begin
+      if (delay_transfer && delay_on_port == echo_release_after) release_delay_taken = 1'b1;
+      if (echo_transfer && echo_on_port == echo_limit - 1) release_echo_taken = 1'b1;
+      if (echo_release_wait < 0 && release_delay_taken && release_echo_taken) echo_release_wait = echo_release_cycles;
+      else if (echo_release_wait > 0) echo_release_wait--;
+      if (echo_release_wait == 0) begin
+        echo_limit = 1 << 30;
+        echo_release_after = -1;
+        echo_release_wait = -1;
+        release_delay_taken = 1'b0;
+        release_echo_taken = 1'b0;
+      end
+    end
 
     // Next beats on the sources. A beat once offered stays until taken.
     if (flush_request) begin
@@ -1693,7 +1732,9 @@ module dmas_slice_tb;
     int          second;
     int          third;
     int          line;
+    int          taken;
     logic [31:0] value;
+    logic [31:0] cut_data;
     logic        ready_now;
     logic        response_now;
 
@@ -1791,6 +1832,58 @@ module dmas_slice_tb;
     delay_on = 1'b1;
     wait_lines_closed(9, 6000, "lines across a fabric reset with a START waiting");
     check_after_lines(9, third, 1'b0);
+
+    // Reset in the data phase of a CTRL write, held 1 to 6 cycles. HWDATA
+    // has no defined value while hresetn is low, so bit 0 is set both for a
+    // write of 0 (all ones on the bus) and for a real START. No line may
+    // start, although the next line's beats are offered at both ports.
+    for (int hold = 1; hold <= 6; hold++) begin
+      cut_data = (hold % 2 == 1) ? 32'hFFFF_FFFF : 32'h0000_0001;
+      make_line(SPREAD, 9, 3, 0, 1, 8, 8, line);
+      write_reg(PIXELS, 32'(line_pixels[line] - 1));
+      write_reg(BEATS, 32'(line_beats[line] - 1));
+      sweep_hclk_phase(FABRIC_EVENT, hold + 2);
+      ahb_hsel <= #DRIVE_DELAY 1'b1;
+      ahb_htrans <= #DRIVE_DELAY 2'b10;
+      ahb_hwrite <= #DRIVE_DELAY 1'b1;
+      ahb_haddr <= #DRIVE_DELAY CTRL;
+      ahb_hsize <= #DRIVE_DELAY 3'b010;
+      @(posedge hclk);
+      bus_idle();
+      ahb_hwdata <= #DRIVE_DELAY cut_data;
+      hresetn <= #DRIVE_DELAY 1'b0;
+      wait_hclk(hold);
+      hresetn <= #DRIVE_DELAY 1'b1;
+      taken = 0;
+      fork
+        begin
+          repeat (200) begin
+            @(negedge core_clk);
+            if ((echo_valid && echo_ready) || (dly_valid && dly_ready)) taken++;
+          end
+        end
+        begin
+          read_reg(STATUS, value);
+          registers_checked++;
+          if (value[START_BUSY]) begin
+            fail($sformatf("START_BUSY reads 1 after a fabric reset held %0d cycles cut a CTRL write with HWDATA %h", hold, cut_data));
+          end
+          expect_reg(PIXELS, 32'h0, "PIXELS after a fabric reset in a CTRL write");
+          expect_reg(BEATS, 32'h0, "BEATS after a fabric reset in a CTRL write");
+        end
+      join
+      if (taken != 0) begin
+        fail($sformatf("a line started after a fabric reset held %0d cycles cut a CTRL write with HWDATA %h (%0d beats taken)",
+                       hold, cut_data, taken));
+      end
+      wait_hclk(REFRESH_CYCLES);
+      expect_reg(STATUS, 32'h0, "STATUS after a fabric reset in a CTRL write");
+      expect_reg(LINES_DONE, 32'(lines_closed), "LINES_DONE after a fabric reset in a CTRL write");
+      set_geometry(line);
+      start_line(line);
+      wait_lines_closed(lines_closed + 1, 3000, "line after a fabric reset in a CTRL write");
+    end
+    check_after_lines(15, line, 1'b0);
   endtask
 
   // Accesses in the first cycle after each reset ends, and both resets
@@ -2168,6 +2261,12 @@ module dmas_slice_tb;
     int line;
     int still;
     int last_echo;
+    int far_cases[6][3];
+    int depth;
+    int channel;
+    int release_cycles;
+    int cycles;
+    int errors_before;
     echo_on = 1'b1;
     delay_on = 1'b1;
     echo_percent = 100;
@@ -2194,6 +2293,38 @@ module dmas_slice_tb;
     delay_on = 1'b1;
     wait_lines_closed(2, 12000, "line held at the window limit");
     check_after_lines(2, line, 1'b1);
+
+    // Lanes wait at the far edge of the window for beat K + 31 of one late
+    // channel. The source holds it for 0 to 9 edges once the delay beat that
+    // needs it and the echo beat before it are taken, so the wait ends at
+    // different phases of the write slots. No beat of row K + 32 may be
+    // taken before pixels 24 to 31 have read row K.
+    far_cases = '{'{11, 63, 0}, '{11, 63, 9}, '{11, 57, 3}, '{4, 61, 5}, '{8, 60, 2}, '{12, 62, 7}};
+    foreach (far_cases[i]) begin
+      depth = far_cases[i][0];
+      channel = far_cases[i][1];
+      release_cycles = far_cases[i][2];
+      delay_on = 1'b0;
+      make_line(FAR, 32, depth + 34, depth, channel, 0, 0, line);
+      echo_limit = line_echo_base[line] + 64 * (depth + 31) + channel;
+      echo_release_cycles = release_cycles;
+      echo_release_after = line_delay_base[line] + 128 + channel;
+      set_geometry(line);
+      start_line(line);
+      cycles = 0;
+      while (line_echo_count[line] < 64 * 32 && cycles < 6000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      delay_on = 1'b1;
+      errors_before = failures;
+      wait_lines_closed(3 + i, 12000, "line waiting at the far edge");
+      check_after_lines(3 + i, line, 1'b0);
+      if (failures != errors_before) begin
+        fail($sformatf("line waiting at the far edge of the window for beat %0d of channel %0d, held %0d cycles, has %0d errors",
+                       depth + 31, channel, release_cycles, failures - errors_before));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -2256,6 +2387,11 @@ module dmas_slice_tb;
     ready_percent = 0;
     ready_hold_low = 1'b0;
     echo_limit = 1 << 30;
+    echo_release_after = -1;
+    echo_release_cycles = 0;
+    echo_release_wait = -1;
+    release_delay_taken = 1'b0;
+    release_echo_taken = 1'b0;
     flush_request = 1'b0;
     timing_on = 1'b0;
     backpressure_watch = 1'b0;
