@@ -143,6 +143,21 @@ if {$route_step eq "global"} {
     step "repair and reroute, round $round"
   }
 
+  # The incremental routes after repair can leave a gcell just over its
+  # capacity where the clock trunk crosses the crossbar's wires (run R12:
+  # one track over at one gcell in each grade). The block is then routed
+  # again whole from the repaired placement, and the incremental reports
+  # are kept under another name.
+  set overflow_reports {}
+  foreach report [glob -nocomplain $out/congestion*.rpt] {
+    if {[file size $report]} { lappend overflow_reports $report }
+  }
+  if {[llength $overflow_reports]} {
+    foreach report $overflow_reports { file rename -force $report $report.incremental }
+    global_route -congestion_report_file $out/congestion_whole.rpt -allow_congestion -verbose
+    step "global route again, whole"
+  }
+
   estimate_parasitics -global_routing
   report_corners $out/global_timing.rpt
   tee -file $out/global_area.rpt report_design_area
