@@ -16,6 +16,7 @@ module phase_copies (
   input [15:0]   committed,
   input [15:0]   committed_less_row,
   input [15:0]   staged,
+  input [15:0]   echo_taken,
   input [1023:0] bank_read_data
 );
 
@@ -58,9 +59,11 @@ module phase_copies (
     .committed          (committed),
     .committed_less_row (committed_less_row),
     .staged             (staged),
+    .echo_taken         (echo_taken),
     .steps_done         (),
     .pixel_take         (),
-    .lanes_waiting      (),
+    .release_now        (),
+    .release_after      (),
     .echo_wait          (),
     .window_error_count (),
     .beat_limit         (),
