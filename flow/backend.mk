@@ -24,10 +24,11 @@ $(FLOW_DIR)/cts/inputs.md5: $(FLOW_DIR)/stitch/inputs.md5 $(COMMON) flow/cts.tcl
 $(FLOW_DIR)/route/global.md5: $(FLOW_DIR)/cts/inputs.md5 $(COMMON) flow/route.tcl
 $(FLOW_DIR)/route/inputs.md5: $(FLOW_DIR)/route/global.md5 $(COMMON) flow/route.tcl
 $(FLOW_DIR)/eco/inputs.md5: $(FLOW_DIR)/route/inputs.md5 $(COMMON) flow/eco.tcl flow/eco_route.tcl constraints/func.sdc
-$(FLOW_DIR)/final/inputs.md5: $(FLOW_DIR)/eco/inputs.md5 $(COMMON) flow/finish.tcl flow/final_pictures.tcl flow/unit_picture.tcl
+$(FLOW_DIR)/eco/vt_inputs.md5: $(FLOW_DIR)/eco/inputs.md5 $(COMMON) flow/eco_vt.tcl constraints/func.sdc
+$(FLOW_DIR)/final/inputs.md5: $(FLOW_DIR)/eco/vt_inputs.md5 $(COMMON) flow/finish.tcl flow/final_pictures.tcl flow/unit_picture.tcl
 $(FLOW_DIR)/views/inputs.md5: $(FLOW_DIR)/final/inputs.md5 $(COMMON) flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
-$(FLOW_DIR)/route/global.md5: FORCE
+$(FLOW_DIR)/route/global.md5 $(FLOW_DIR)/eco/vt_inputs.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -55,7 +56,13 @@ $(FLOW_DIR)/eco/eco.odb: $(FLOW_DIR)/eco/inputs.md5 $(FLOW_DIR)/route/route.odb
 	$(call run_stage,eco repair,$(@D)/repair.log,THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) ECO_REPAIR=$(ECO_REPAIR) ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco route,$(@D)/route.log,THREADS=$(ROUTE_THREADS) ECO_STEP=route $(OPENROAD) flow/eco_route.tcl)
 
-$(FLOW_DIR)/final/final.gds: $(FLOW_DIR)/final/inputs.md5 $(FLOW_DIR)/eco/eco.odb
+# Slew touch-up of the repaired block by threshold flavour, which needs no
+# new routing; it passes the database on where nothing is near the limit.
+$(FLOW_DIR)/eco/eco_vt.odb: $(FLOW_DIR)/eco/vt_inputs.md5 $(FLOW_DIR)/eco/eco.odb
+	$(call run_stage,eco vt extraction,$(@D)/vt_extract.log,VT_STEP=extract $(OPENROAD) flow/eco_vt.tcl)
+	$(call run_stage,eco vt swap,$(@D)/vt_swap.log,VT_STEP=swap $(OPENROAD) flow/eco_vt.tcl)
+
+$(FLOW_DIR)/final/final.gds: $(FLOW_DIR)/final/inputs.md5 $(FLOW_DIR)/eco/eco_vt.odb
 	$(call run_stage,final,$(@D)/final.log,KLAYOUT="$(KLAYOUT)" $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,final pictures,$(@D)/pictures.log,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final_pictures.tcl)
 	$(call run_stage,unit picture,$(@D)/unit_picture.log,PICTURE_ODB=$(@D)/final.odb PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/unit_picture.tcl)

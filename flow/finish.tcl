@@ -1,7 +1,7 @@
 # Fill, final checks, and the final database, DEF and GDS
 source flow/common.tcl
 
-load_stage eco
+load_stage eco eco_vt
 set block [ord::get_db_block]
 set out [stage_dir final]
 file mkdir $out
