@@ -14,8 +14,10 @@ into ``views_1g2/``, which ``make check-handoff GRADE=1g2`` reads as the
 top will.
 
 The figures come from the layout of run P3 (``runs/p3_grade_eco_signoff.rst``),
-the grade's final layout. The grade is not signed off and release 1.1 is
-not made: the README gives what is open. Figures that rest on the
+which was signed off. That layout is of the RTL before commit b289cfc and
+carries the two faults that the commit repairs. The grade's layout of the
+repaired RTL (run P4) is not finished, so its views are not yet here and
+release 1.1 is not made: the README gives what is open. Figures that rest on the
 typical-only SRAM view or on the SRAMs' stated power are estimates.
 
 What differs from 1.0

@@ -9,19 +9,30 @@ interpolated sample. Eight lanes each carry one pixel through all 64
 channels, reading eight 256x128 SRAMs through a 128-bit crossbar. The SoC
 holds four slices and adds their cross terms at the top.
 
-![Routed layout, run R11: signed off, DRC and LVS clean](runs/r11_layout.png)
+![Routed layout, run R12: signed off, DRC and LVS clean](runs/r12_layout.png)
 
-The design is **signed off** and **released as 1.0** (commit 611a70b).
-From a clean checkout of that commit, `make signoff` (run REL1: synthesis
-to GDS, ECO, views, own checks and the whole `signoff` run, 2 h 32 min on
-8 and 14 threads) ended **SIGNOFF PASS** with `signoff/pending` empty, and
-`signoff run signoff/dmas_slice.toml --release` on that build ended
-**SIGNOFF PASS** with the release bars: 31 checks passing, three not
-applicable (nothing frozen, no antenna rules in the kit, no hardened
-block inside). The rebuilt layout is run R11's: its final DEF is
-byte for byte the same, and every sign-off figure is equal. Figures
-that rest on the kit's typical-only SRAM view or on the SRAMs' stated
-3 mW (timing through the banks, power, static drop) are estimates.
+Commit b289cfc repairs two faults of the RTL that both grades share (run
+V1, `runs/v1_fault_tests.rst`). While the lanes waited at the far edge of
+the window, the echo port took beats past the awaited one and overwrote
+beats still being read, and a fabric reset that cut a CTRL write could
+send a START from the undefined write data. The bench holds a test for
+each, which fails on the RTL before the repair. Both grades are laid out
+again from the repaired RTL:
+
+- the 1.0 grade (941 ps): run R12 (`runs/r12_repaired_layout.rst`), built
+  by `make final` from synthesis with the flow of commit 193966c, and
+  judged whole by `signoff run signoff/dmas_slice.toml --record`:
+  **SIGNOFF PASS** (see "Targets and results");
+- the 1.2 GHz grade (833 ps): run P4, detailed route under way when this
+  work stopped; not yet signed off (section "1.2 GHz grade").
+
+Release 1.0 (commit 611a70b) holds the layout R11 of the RTL before the
+repair and carries both faults. Its proofs (runs REL1 and F1: the final
+DEF byte for byte, SIGNOFF PASS) hold for that RTL only. No release of
+the repaired RTL is made yet, and release 1.1 (the 1.2 GHz grade) waits
+for P4's sign-off. Figures that rest on the kit's typical-only SRAM view
+or on the SRAMs' stated 3 mW (timing through the banks, power, static
+drop) are estimates.
 
 ## Release 1.0
 
@@ -31,51 +42,67 @@ that rest on the kit's typical-only SRAM view or on the SRAMs' stated
 | Build | `make signoff THREADS=8 ROUTE_THREADS=14` from a clean checkout with an empty `build/`: SIGNOFF PASS, own checks pass (`runs/rel1_release.rst`) |
 | Release verdict | `signoff run signoff/dmas_slice.toml --release`: SIGNOFF PASS, 31 checks, `lock` and `record` (17 of 17) among them |
 | Closed | every target of the table below; `signoff/pending` empty |
-| Open | no sign-off item; the weaknesses listed under Status (ECO routes the whole block again, `shift` hold at FF +3.6 ps under the flow's 5 ps margin, 135 of 384 DRC windows not drawn, no crossbar region, trunk at double spacing only) |
-| Hand-off | `views/` (abstract LEF, SS and FF models, arrivals) and `doc/integration.rst` |
+| Open | the two RTL faults repaired at b289cfc (run V1), which this release carries; at release, the weaknesses of that time (ECO routes the whole block again, `shift` hold at FF +3.6 ps under the flow's 5 ps margin, 135 of 384 DRC windows not drawn, no crossbar region, trunk at double spacing only) |
+| Hand-off | `views/` and `doc/integration.rst` at 611a70b; `views/` now holds R12's views |
 
-![Placement by unit, run R11](runs/r11_units.png)
+![Placement by unit, run R12](runs/r12_units.png)
 
 ## Since release 1.0
 
-The testbench now takes the core period from `+period_ns`, which
-`signoff` appends to every bench run, with 941 ps when it is absent, so
-the planned 1.2 GHz grade (833 ps) can run the same bench. Its crossing
-runs sweep the phase of `hclk` against `core_clk` on purpose and fail
-unless the START and fabric reset edges meet all eight eighths of the core
-period. Run B1 (`runs/b1_bench_period.rst`, bench of ed38283): all twelve
-runs pass at 941 and at 833 ps on the RTL, with 73.24 cycles per 8 pixels
-and a latency of 17 at both, and on the synthesised and final netlists of a clean
-rebuild of the release (48 of 48 gate-level runs on each netlist at each
-period; the rebuild's final DEF is byte for byte REL1's and its
-`make signoff` ended SIGNOFF PASS).
-Mutants (29 of 30, 19 of 20) and coverage (99.6%, 99.5%) are as at the
-release. Release 1.0's design, layout and figures are unchanged and still
-come from commit 611a70b. The 1.2 GHz grade is being built (next section).
-Its review findings G2 and G6 are covered by B1.
+The testbench takes the core period from `+period_ns`, which `signoff`
+appends to every bench run, so both grades run the same bench, and its
+crossing runs sweep the phase of `hclk` against `core_clk` (run B1,
+`runs/b1_bench_period.rst`). Its last two additions are the tests of run
+V1: `overrun` ends with six lines whose lanes wait at the far edge of the
+window, and `fabric_reset` with six resets that cut a CTRL write. Both
+fail on the RTL before b289cfc and pass after it, at 941 and 833 ps and at
+seven periods from 750 to 1,020 ps with 24 seeds (336 of 336 runs each
+way). With the repair, `make function` passes on both grades: bench 16 of
+16, 73.24 cycles per 8 pixels and a latency of 17, mutants 29 of 30 and 19
+of 20, coverage 99.57% of lines and 99.51% of branches.
+
+Run R12 laid the 1.0 grade out again from the repaired RTL. Two flow
+changes came from it, and both grades carry them:
+- global route: the incremental routes after repair print no layer
+  table, and their congestion report listed one 2D edge one track over
+  where the clock trunk crosses the crossbar's wires. The flow keeps the
+  repaired route and judges such a report by a whole route of the same
+  placement, run after the save and not kept, whose layer table must
+  show no overflow. Kept, that whole route moved the clock nets and took
+  hold at FF from +12.0 to -65.4 ps on estimates;
+- slew touch-up (`flow/eco_vt.tcl`), a stage after the ECO: the 1.0 ECO's
+  whole-block route left 11 pins of one 64-load crossbar net at 321.6 ps
+  against 320 ps. The stage swaps the drivers of pins within 2% of the
+  limit to the LVT twin of the same footprint, which needs no new routing
+  (one buffer in R12), and fails unless slew, setup and hold then pass.
 
 ## 1.2 GHz grade `dmas_slice_1g2` (not yet released)
 
-Status of the grade, figures from run P3 (`runs/p3_grade_eco_signoff.rst`:
-the layout of P2's routed block with the ECO of commits b9cd421 to
-6ea28f9, views and records committed at 622b000): the whole `signoff run
-signoff/dmas_slice_1g2.toml` passes 30 checks with `signoff/pending`
-empty and failed only `record`, which had no row for the grade; the
-second whole run, with `--record`, ended **SIGNOFF PASS** (30 passed;
-`frozen`, `antenna`, `levels` not applicable, `record` writing the
-grade's 15 rows to `runs/signoff.csv`). Release 1.1 is not made: the
-grade's clean-checkout build passed (run G11: P3's final DEF byte for
-byte, SIGNOFF PASS, `record` 17 of 17) and the 1.0 proof passed (run F1);
-`--release` on the grade is open. Figures through the banks, power and drop rest on the
+The grade's layout from the repaired RTL is run P4, built by `make final
+GRADE=1g2 THREADS=8 ROUTE_THREADS=14` with the flow of commit c41c236 for
+synthesis to global route: 55,118 cells and 8,413 flops; setup +1.0 ps at
+placement on estimates; after global route and repair setup -15.8 ps at
+SS (one path, `dly_valid` into the delay port's main clock gate, whose
+clock arrives 175 ps before the mean; the rest within 3.1 ps) and hold
++12.0 ps, no overflow on any layer. Its detailed route started after
+R12's ECO (the two routes do not fit the machine together) and was under
+way when this work stopped. ECO, GDS and sign-off of P4 are open.
+
+The grade's earlier layout P3 (`runs/p3_grade_eco_signoff.rst`) is of the
+RTL before the repair and carries both faults. It was signed off (SIGNOFF
+PASS, 30 passed), and its clean-checkout build (run G11) gave its final
+DEF byte for byte. The table below gives P3's figures, which P4 has to
+meet again. `views_1g2/` and `doc/integration_1g2.rst` still hold P3's
+views and figures. Figures through the banks, power and drop rest on the
 typical-only SRAM view and the SRAMs' stated 3.4 mW: they are estimates.
 
 The grade is the same cell at 833 ps. It has its own design description
 (`design_1g2.json`, which sets the define `DMAS_1G2`), sign-off
 configuration (`signoff/dmas_slice_1g2.toml` with the locked
 `signoff/dmas_slice_1g2.limits.toml`), build folder (`build/flow_1g2`) and
-views folder (`views_1g2/`, holding run P3's views). Every make target takes
+views folder (`views_1g2/`). Every make target takes
 `GRADE=1g2`, for example `make signoff GRADE=1g2`; `GRADE=1g0`, the
-default, is the released grade. The functional SDC takes the core period
+default, is the 1.0 grade. The functional SDC takes the core period
 from `CORE_PERIOD_PS`, which each configuration's mode and the flow set.
 The grade's RTL changes sit behind `DMAS_1G2` and its flow changes behind
 the settings in `flow/grade_1g2.tcl` (`doc/plan.rst`, "Speed grade at
@@ -116,12 +143,12 @@ GRADE=1g2` runs it on the grade's layout. On a trial block (the kit's
 `gcd`, 17 nets unwired) it routed clean in two attempts with only the
 rerouted nets changed.
 
-The 1.0 grade's clean-checkout proof on this job's flow is run F1
-(`runs/f1_frozen_proof.rst`): `make signoff THREADS=8 ROUTE_THREADS=14`
-from a clean clone of 3f7a5c6 (the last commit that changes the flow,
-constraints, RTL or the scripts that `make signoff` runs) gave the
-release's final DEF byte for byte (MD5 f0cc5e64...) and **SIGNOFF PASS**
-with `record` 17 of 17. From F1: 1.0 leaks 1.074 mW at TT, the grade
+Run F1 (`runs/f1_frozen_proof.rst`) rebuilt release 1.0's layout by
+`make signoff THREADS=8 ROUTE_THREADS=14` from a clean clone of 3f7a5c6,
+the last commit before the repair that changed the flow, constraints,
+RTL or the scripts that `make signoff` runs: the release's final DEF byte
+for byte (MD5 f0cc5e64...) and **SIGNOFF PASS** with `record` 17 of 17.
+It holds for the RTL before the repair only. From F1: 1.0 leaks 1.074 mW at TT, the grade
 1.138 mW (6% more); 1.0's loop table (hold at FF the same in both modes,
 +27.5 ps or more) is in the F1 record.
 
@@ -136,15 +163,11 @@ lie over the bank row, the rest at the north edge and in the keep-out.
 The records map them.
 
 Open for the grade:
-- the grade's `make signoff GRADE=1g2` from a clean checkout (run G11,
-  `runs/g11_grade_clean_build.rst`): a clean clone of 3f7a5c6 gave P3's
-  synthesized netlist, placed DEF, clock-tree database, route passes, ECO
-  attempts and **final DEF byte for byte (MD5 1addb448...)**, so the DRC
-  draws of D1 and D2 stand for it; its own checks (scan shift, four-state,
-  SLVT 9.75%, floorplan, `eco_diff`, hand-off) pass, and its whole
-  `signoff run` ended **SIGNOFF PASS** (30 passed, `record` 17 of 17).
-  Still open: `signoff run signoff/dmas_slice_1g2.toml --release` on that
-  build, then release 1.1 named here;
+- P4's ECO, GDS, views and whole sign-off run, then `signoff run
+  signoff/dmas_slice_1g2.toml --release` and release 1.1. P4's
+  global-route miss on `dly_valid` into the main clock gate (-15.8 ps)
+  has to close in detailed route and the ECO; P1 had the same kind of
+  miss (-11.7 ps) and closed;
 - weaknesses: the ECO's whole-block check can move a corner-spacing
   marker from spot to spot (seven attempts in P3 and G11, four in P2);
   each attempt reroutes all changed nets from the patched layout, and the
@@ -154,50 +177,48 @@ Open for the grade:
 
 ## Targets and results
 
-Figures come from run R11: the layout of commit 532b847 judged whole by
-`signoff run signoff/dmas_slice.toml --record` at commit d4d898f with
-`signoff/pending` empty (SIGNOFF PASS; `runs/r11_closure.rst`,
-`runs/signoff.csv`), and the own checks (`make own-checks`) on the same
-layout. Release run REL1 (`make signoff` from a clean checkout of
-611a70b, then `signoff run --release`; `runs/rel1_release.rst`) rebuilt
-the same layout and measured every figure of this table again, with the
-same values.
+Figures of the 1.0 grade come from run R12 (`runs/r12_repaired_layout.rst`):
+the layout of the repaired RTL built by `make final THREADS=8
+ROUTE_THREADS=14` with the flow of commit 193966c, judged whole by
+`signoff run signoff/dmas_slice.toml --record` with `signoff/pending`
+empty, and the own checks (`make own-checks`) on the same layout. Rows
+marked R11 were not measured again on R12.
 
-| Target | Limit | Result | Run | Commit |
-|---|---|---|---|---|
-| Throughput, 2,048-pixel line | at most 74 cycles per 8 pixels | 73.24 | R11 `bench` | d4d898f |
-| Pixel latency, write slots excluded | at most 28 cycles | 17 | R11 `bench` | d4d898f |
-| Function: bench, gatesim, equiv, rtl, structure, crossings | pass | all pass (gatesim 24 of 24 runs on the synthesised and final netlists) | R11 | d4d898f |
-| Mutants | 85% and 70% | 29 of 30, 19 of 20 | R11 `mutants` | d4d898f |
-| Coverage | 90% lines and branches | 99.6% and 99.5% | R11 `coverage` | d4d898f |
-| Standard cells | about 50,000 planned, at most 1.5 times | 54,003 synthesised; 50,015 in the final netlist, buffers and ties aside (62,099 placed instances with taps, fill and repair cells) | R11 `size`, `placement` | d4d898f |
-| Setup at SS, 941 ps | WNS >= 0 | +13.0 ps (bank 7's address; estimate, through the typical-only SRAM view); TT +142.4, FF +194.2 | R11 `slack` | 532b847 |
-| Hold, `func` | >= 0 at SS, TT, FF | +25.8, +14.1, +6.8 ps | R11 `slack` | 532b847 |
-| Hold, `shift` | >= 0 at SS, TT, FF | +17.6, +8.1, +3.6 ps | R11 `slack` | 532b847 |
-| Setup, `shift` (10 ns) | >= 0 | +7,197.5 ps at SS | R11 `slack` | 532b847 |
-| Clock-pin slew at TT | at most 60 ps | 36.9 ps, 0 of 8,358 pins over | R11 `clocks` | 532b847 |
-| Port registers against the mean arrival | within 5% or 30 ps (47.1 ps on `core_clk` in `func`) | 28.5 ps at most in `func` (SS), 29.3 ps in `shift`; 0 registers over | R11 `clocks` | 532b847 |
-| Slew, capacitance | Liberty's | 0 pins over; worst slew 0.291 ns at SS (limit 0.32), capacitance 13.8 fF (limit 23.0) | R11 `electrical` | 532b847 |
-| Port buffers | at every switching port | pass | R11 `electrical` | 532b847 |
-| Static IR drop | at most 3% per rail | VDD 1.94%, VSS 2.22% (estimate) | R11 `ir` | 532b847 |
-| Power, workload at TT | recorded | 79.48 mW (estimate: SRAMs at their stated 3 mW) | R11 `power` | 532b847 |
-| Router violations | none | 0 (route after pass 11, ECO route after pass 9) | R11 | 532b847 |
-| DRC (kit deck, 77 of 384 windows a draw) | no marker | pass; fifteen more draws (`--seed` 2 to 16) pass too, 249 distinct windows of 384 in all | R11 `drc`; REL1 record | 532b847 |
-| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | R11 `lvs` | 532b847 |
-| Outline, frozen at RTL freeze | die at most 37,300 um2 | 37,276.9 um2 (235.602 x 158.220 um), set as figures in `flow/settings.tcl` | R11 `goals` | 532b847 |
-| Start utilization, aspect | 52%, 3:2 | 52.0%, 1.496 (core 233.442 x 156.060 um) | own `check-floorplan` on R11's layout | 532b847 |
-| `scan_in` func budget | above zero | 471 ps; `sdc` 21 of 21 items pass | R11 `sdc` | d4d898f |
-| Flow timing against sign-off, same layout | agree within a few ps | within 2.7 ps over the ten worst endpoints of each check, mode and corner (1.3 ps setup at SS) | R11 record, `scripts/timing_correlation.py` | 848d8e7 |
-| Accumulate loops, setup at SS | >= 0 | +49.2 ps at worst (lane 3's running sum), +49.9 ps (lane 1's accumulate) | R11 record, `scripts/loop_slack.py` | 848d8e7 |
-| Keep-out, northeast | height/5, on grid | 31.86 um (118 rows), empty, cut out of the abstract | own `check-floorplan` and `make check-handoff` on R11's layout | 532b847 |
-| Global route overflow after the tree | none | 0 on every layer | R11 (as R10 A) | e13ec8d |
-| SLVT share | at most 25% | 0.00% (own check on R11's DEF) | `make own-checks` on R11's layout | 532b847 |
-| Own checks: scan shift, four-state, floorplan, hand-off views | pass | all pass on R11's final netlist and views (16 chains, 8,358 flops; 40 hand-off checks) | `make own-checks` on R11's layout | 532b847 |
-| Hand-off views rebuilt | equal to the committed ones | LEF and both models pass | R11 `rebuilt` | d4d898f |
-| Own checks caught when planted (`[[fault]]`) | 5 of 5 | 5 of 5 | R11 `faults` | d4d898f |
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Throughput, 2,048-pixel line | at most 74 cycles per 8 pixels | 73.24 | R12 `bench` |
+| Pixel latency, write slots excluded | at most 28 cycles | 17 | R12 `bench` |
+| Function: bench, gatesim, equiv, rtl, structure, crossings | pass | all pass (gatesim 24 of 24 runs on the synthesised and final netlists) | R12 |
+| Mutants | 85% and 70% | 29 of 30, 19 of 20 | R12 `mutants` |
+| Coverage | 90% lines and branches | 99.57% and 99.51% | R12 `coverage` |
+| Standard cells | about 50,000 planned, at most 1.5 times (75,000) | 54,623 synthesised in sign-off's count; 50,530 in the final netlist, buffers and ties aside (62,327 placed instances with taps, fill and repair cells) | R12 `size`, `placement` |
+| Setup at SS, 941 ps | WNS >= 0 | +24.9 ps (the write slot into bank 5's address; estimate, through the typical-only SRAM view); TT +133.8, FF +181.9 | R12 `slack` |
+| Hold, `func` | >= 0 at SS, TT, FF | +22.6, +12.8, +3.2 ps | R12 `slack` |
+| Hold, `shift` | >= 0 at SS, TT, FF | +13.2, +5.2, +1.2 ps (`core_rst_n` into the reset synchronizer) | R12 `slack` |
+| Setup, `shift` (10 ns) | >= 0 | +7,137.2 ps at SS | R12 `slack` |
+| Clock-pin slew at TT | at most 60 ps | 33.6 ps, 0 of 8,365 pins over | R12 `clocks` |
+| Port registers against the mean arrival | within 5% or 30 ps (47.1 ps on `core_clk` in `func`) | 23.5 ps at most (SS); 0 registers over | R12 `clocks` |
+| Slew, capacitance | Liberty's | 0 pins over; worst slew 0.306 ns at SS (limit 0.32), capacitance 10.6 fF (limit 23.0) | R12 `electrical` |
+| Port buffers | at every switching port | pass | R12 `electrical` |
+| Static IR drop | at most 3% per rail | VDD 2.05%, VSS 2.15% (estimate) | R12 `ir` |
+| Power, workload at TT | recorded | 79.29 mW (estimate: SRAMs at their stated 3 mW), leakage 1.075 mW | R12 `power` |
+| Router violations | none | 0 (route after pass 7, ECO route after pass 7) | R12 |
+| DRC (kit deck, 77 of 384 windows a draw) | no marker | pass on the default draw; the extra draws of R11 (249 windows in all) were not repeated on R12 | R12 `drc` |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | R12 `lvs` |
+| Outline, frozen at RTL freeze | die at most 37,300 um2 | 37,276.9 um2 (235.602 x 158.220 um), set as figures in `flow/settings.tcl` | R12 `goals` |
+| Start utilization, aspect | 52%, 3:2 | 52.2%, 1.496 (core 233.442 x 156.060 um) | own `check-floorplan` on R12's layout |
+| `scan_in` func budget | above zero | 471 ps; `sdc` 21 of 21 items pass | R12 `sdc` |
+| Flow timing against sign-off, same layout | agree within a few ps | setup +24.9 ps at SS and hold +3.2 ps at FF in the flow's touch-up stage, the same as sign-off's; the ten-endpoint comparison of `scripts/timing_correlation.py` (within 2.7 ps) is R11's | R12 stage log; R11 record |
+| Accumulate loops, setup at SS | >= 0 | +101.0 ps at worst (lane 3's accumulate), running sum +121.2 ps (lane 1); hold at FF +20.0 ps or more (R11: setup +49.2 ps) | `scripts/loop_slack.py` on R12's sign-off run |
+| Keep-out, northeast | die height/5, on grid | 31.86 um (118 rows), empty, cut out of the abstract | own `check-floorplan` and `make check-handoff` on R12's layout |
+| Global route overflow after the tree | none | 0 on every layer (see R12's record for the 2D edge that the report lists) | R12 |
+| SLVT share | at most 25% | 0.00% (own check on R12's DEF) | `make own-checks` on R12's layout |
+| Own checks: scan shift, four-state, floorplan, hand-off views | pass | all pass on R12's final netlist and views (16 chains, 8,365 flops) | `make own-checks` on R12's layout |
+| Hand-off views rebuilt | equal to the committed ones | LEF and both models pass | R12 `rebuilt` |
+| Own checks caught when planted (`[[fault]]`) | 5 of 5 | 5 of 5 | R12 `faults` |
 
 The run records in `runs/` give the tool lines behind each figure
-(`runs/runs.csv` is the table; `runs/b1_bench_period.rst`, `runs/rel1_release.rst`, `runs/r11_closure.rst`, `runs/r10_global_route.rst`,
+(`runs/runs.csv` is the table; `runs/r12_repaired_layout.rst`, `runs/v1_fault_tests.rst`, `runs/b1_bench_period.rst`, `runs/rel1_release.rst`, `runs/r11_closure.rst`, `runs/r10_global_route.rst`,
 `runs/c1_correlation.rst`, `runs/r9_closure_layout.rst`, `runs/s2_signoff.rst`,
 `runs/e1_eco.rst`, `runs/r8_detailed_route.rst` and `runs/i1_feed_points.rst`
 the recent runs).
@@ -208,70 +229,56 @@ Closed:
 - the specification (`doc/interface.rst`), the plan with its floorplan,
   clocking, levels, timing exceptions and RTL freeze (`doc/plan.rst`), the
   review table (`doc/design_review.rst`) and the integration notes for the
-  top-level owner (`doc/integration.rst`, figures of R11's layout);
-- the full-size RTL of every unit, the reference model and the bench; the
-  function checks pass, with coverage in CI;
+  top-level owner (`doc/integration.rst`, figures of R12's layout);
+- the full-size RTL of every unit with the repair of b289cfc, the
+  reference model and the bench, whose tests of the two faults fail on the
+  RTL before it (run V1); the function checks pass on both grades, with
+  coverage in CI;
 - RTL freeze, declared at e876e20, and the outline frozen with it (the
   locked goal `die_area_um2` at most 37,300; the flow sets the die as
-  figures);
-- closure: the whole sign-off run R11 passes with an empty pending list.
-  Each earlier row, its cause and fix, before (S2a) and after (R11):
-  - setup at SS, -10.2 to +13.0 ps: hold cells on the delay stream's shared
-    port net and an SDC read before the parasitics; the flow reads
-    parasitics first and repairs hold under a setup margin;
-  - hold in `func`, -3.7 to +6.8 ps at FF: a 12 ps hold margin before
-    routing and the ECO's repair at 5 ps;
-  - hold in `shift`, -34.8 to +3.6 ps at worst (FF): the data copies'
-    exceptions now end at the other clock, so every repair times their
-    scan paths;
-  - slew, 52 pins to 0 (worst 0.454 to 0.291 ns at SS): a 45 um wire bound
-    after placement and at the tree stage, and the ECO's buffers on every
-    net within 10% of the limit on the extracted parasitics (22 buffers);
-  - clock-pin slew at TT, 87.9 to 36.9 ps: clock-load groups boxed at
-    20 x 20 um at the tree stage, and the ECO's split of far load groups
-    on leaf nets over 54 ps at TT (one buffer);
-- timing correlation: the flow's timing agrees with sign-off's within
-  2.7 ps on the same layout (R11), 14.6 ps before C1;
-- the hand-off views: `make views` builds GDS, abstract LEF, SS and FF
-  models (one session a corner), netlist, SPEF and SDC; the LEF and models
-  are committed in `views/` and pass sign-off's `rebuilt` check, and
-  `make check-handoff` (run by `make signoff`) passes on them and fails on
-  a pin moved into the keep-out;
-- release 1.0: `make signoff` from a clean checkout of 611a70b and
-  `signoff run --release` both pass (run REL1);
+  figures); the repair is the one later change to the shared RTL;
+- the 1.0 grade on the repaired RTL: run R12's whole sign-off run passes
+  with an empty pending list, and its own checks pass;
+- the size bar: the locked limits plan 50,000 cells, and sign-off's `size`
+  check allows 75,000 (R12: 50,530 in the final netlist);
+- the hand-off views of the 1.0 grade: `views/` holds R12's LEF, models and
+  arrivals, which pass sign-off's `rebuilt` check and `make check-handoff`;
 - the project's own checks: scan shift through all 16 chains, four-state
   reset (RTL and final netlist), SLVT share, floorplan rules, hand-off
   views; each was seen to fail once on a damaged input, and the sign-off
-  run plants those faults again (5 of 5 in R11);
-- the testbench at any core period, with the clock phase swept in its
-  crossing runs (run B1, 941 and 833 ps).
+  run plants those faults again (5 of 5 in R12);
+- release 1.0 as made at 611a70b (run REL1), for the RTL before the repair.
 
 Open:
-- no sign-off item is open; release 1.0 is made (see above). Weaknesses
-  that remain:
-- the sign-off DRC has run on 249 of the die's 384 windows (16 draws),
-  the other 135 not, most of them over the bank row, where the draws
-  rarely fall;
-- the ECO unwires the whole block, since
-  its incremental route stalled at 320 markers (R11) and 752 (E1) on
-  rail-to-clock spacing at pins, a cause inside the router not found;
-- hold at FF in `shift` is +3.6 ps (`core_rst_n` into the reset
-  synchronizer), within the limit but under the flow's 5 ps margin, since
-  the flow's SDC does not time that input as the shift mode does;
-- the crossbar sits in the middle of the lane band above the bank row, and
-  its bank-to-lane wires need the ECO's buffers; a placement region for it
-  was not tried;
-- the trunk's double width, which the kit's rules refuse on M4 to M7
-  (`doc/plan.rst`); the trunk has double spacing only;
-- the workload's figure depends on where its START crosses into the core:
-  the first delay beat's place in the write-slot frame moves the line by
-  one cycle (18,750 or 18,751 cycles, 73.24 or 73.25 per 8 pixels, both
-  within 74). The workload keeps the fixed `hclk` schedule it always had,
-  which gives 73.24 at 941 and at 833 ps (B1);
-- the status refresh has no event of its own at the ports, so the bench
-  covers its phase only through the `hclk` sweep;
-- the 1.2 GHz grade is built and signed off as a layout (run P3), not yet
-  released (section "1.2 GHz grade" above).
+- the 1.2 GHz grade's layout P4 from the repaired RTL: ECO, GDS, views and
+  sign-off, then release 1.1 (section "1.2 GHz grade");
+- no release of the 1.0 grade's repaired layout R12 is made, and R12's
+  clean-checkout rebuild by `make signoff` has not been run;
+- weaknesses of the 1.0 grade:
+  - hold at FF in `shift` is +1.2 ps in R12 (`core_rst_n` into the reset
+    synchronizer), within the limit but under the flow's 5 ps margin,
+    since the 1.0 flow's SDC does not time that input as the shift mode
+    does (the grade's ECO setting `eco_shift_hold` covers it, and is off
+    in the 1.0 grade); R11 had +3.6 ps;
+  - the ECO unwires the whole block, since its incremental route stalled
+    at 320 markers (R11) and 752 (E1) on rail-to-clock spacing at pins, a
+    cause inside the router not found; the whole-block route can leave
+    new slew misses, which the touch-up stage now swaps away;
+  - the tree stage added 4,020 hold buffers in R12 against 1,473 in R11,
+    not looked into;
+  - the sign-off DRC of R12 ran on the default draw only (77 windows); R11
+    had 249 of 384 windows over 16 draws;
+  - the crossbar sits in the middle of the lane band above the bank row,
+    and its bank-to-lane wires need the ECO's buffers; a placement region
+    for it was not tried;
+  - the trunk's double width, which the kit's rules refuse on M4 to M7
+    (`doc/plan.rst`); the trunk has double spacing only;
+- weaknesses of the bench: the workload's figure depends on where its
+  START crosses into the core (18,750 or 18,751 cycles, 73.24 or 73.25 per
+  8 pixels, both within 74), and the status refresh has no event of its
+  own at the ports, so the bench covers its phase only through the `hclk`
+  sweep. Not every far-edge case of V1 fails on the RTL before the repair
+  alone (the set of six does).
 
 ## Tools
 
@@ -296,7 +303,7 @@ grades, the 1.0 grade's flow through global placement with
 | `make place`, `make groute` | the flow to placement or global route |
 | `make cts`, `make route` | clock tree, global and detailed routing |
 | `make eco` | timing of the extracted routed block, and where it misses the margins a repair (slew buffers on the extracted parasitics, clock leaf splits at TT, setup and hold) routed again from the guides |
-| `make final`, `make views` | fill, GDS and layout pictures; hand-off views (abstract LEF, SS and FF Liberty, netlist, SPEF, SDC) |
+| `make final`, `make views` | the slew touch-up after the ECO (drivers of pins within 2% of the limit to their LVT twin, no new routing), fill, GDS and layout pictures; hand-off views (abstract LEF, SS and FF Liberty, netlist, SPEF, SDC) |
 | `make own-checks` | scan shift, four-state reset, SLVT share and floorplan checks on the final layout, and `make check-handoff` |
 | `make update-views`, `make check-handoff` | copy the hand-off views into `views/`; read them as the top level does |
 | `make signoff` | everything to GDS, the own checks and the whole `signoff` run |
@@ -304,10 +311,11 @@ grades, the 1.0 grade's flow through global placement with
 `ROUTE_END_ITER=N` stops the detailed router after pass N, and
 `ECO_REPAIR=0` passes the routed database on without the timing ECO. S1
 was built with both (`make final ROUTE_END_ITER=0 ECO_REPAIR=0`) and S2a
-with `ECO_REPAIR=0`. On 14 threads the detailed route took 59 min and
-the ECO's route 43 min in R11; the whole `make signoff` from a clean
-checkout took 2 h 32 min in REL1 (61 min of detailed route, 49 min of ECO
-repair and route, about 10 min of sign-off), with a peak of 34.9 GB.
+with `ECO_REPAIR=0`. On 14 threads the detailed route took 41 min and
+the ECO's repair and route 37 min in R12 (the 1.2 GHz grade's detailed
+route 38 min in P4); the whole `make signoff` from a clean checkout took
+2 h 32 min in REL1 (61 min of detailed route, 49 min of ECO repair and
+route, about 10 min of sign-off), with a peak of 34.9 GB.
 
 Set `THREADS` (default 8) to pin the thread count; runs repeat exactly at a
 fixed count. Detailed routing and the ECO's routing run alone and use
