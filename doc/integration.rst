@@ -8,14 +8,14 @@ mean clock arrival at each corner, netlist, SPEF and both SDCs). ``make
 update-views`` copies the LEF, models and arrivals into ``views/``, which
 ``make check-handoff`` reads as the top will.
 
-The figures come from the layout of run R11 (flow of commit 532b847),
-which the whole sign-off run R11 judged: SIGNOFF PASS with an empty
-pending list. The committed views in ``views/`` are that layout's, and
-sign-off's ``rebuilt`` check found them equal to freshly built ones.
-Release 1.0 (commit 611a70b, run REL1) rebuilt the same layout from a
-clean checkout by ``make signoff`` (the final DEF byte for byte R11's)
-and passed ``signoff run --release``, so every R11 figure below is also
-the release's.
+The figures come from the layout of run R12, which the flow of commit
+193966c built from the RTL of commit b289cfc, and which the whole sign-off
+run R12 judged: SIGNOFF PASS with an empty pending list. The views
+committed in ``views/`` at commit 7dd6aa9 are that layout's, and sign-off's
+``rebuilt`` check found them equal to freshly built ones. Release 1.0
+(commit 611a70b, run REL1) holds the earlier layout R11, of the RTL before
+commit b289cfc, whose two faults R12's RTL repairs, and the figures here
+are R12's.
 Figures that rest on the typical-only SRAM view or on the stated SRAM
 power are marked as estimates.
 
@@ -75,23 +75,23 @@ uncertainty (28 ps on ``core_clk``, 100 ps on ``hclk``), hold against 8 ps
 and 10 fF on the outputs. Each port is a flop or a skid buffer at the pin,
 so no port path goes through a bank and these figures are not estimates.
 
-.. table:: Worst port slack in ps, from the committed models of run R11's
-   layout (``make check-handoff``)
+.. table:: Worst port slack in ps, from the models of run R12's layout
+   (``make check-handoff``)
 
    ================  ======  ========  =======  ========  =======
    Ports             Budget  SS setup  SS hold  FF setup  FF hold
    ================  ======  ========  =======  ========  =======
-   Echo inputs       376 ps  120.8     102.1    340.5     42.3
-   ``echo_ready``    376 ps  276.2     233.4    397.7     129.3
-   Delay inputs      471 ps  81.2      94.3     263.7     40.3
-   ``dly_ready``     471 ps  218.3     194.5    334.7     97.8
-   ``pix_ready``     518 ps  100.2     144.8    230.5     57.9
-   Pixel outputs     518 ps  65.8      142.2    226.2     67.3
-   AHB-Lite inputs   1.5 ns  1,228.8   58.1     1,469.4   21.5
-   AHB-Lite outputs  1.5 ns  1,529.9   136.9    1,634.3   67.7
+   Echo inputs       376 ps  161.1     89.5     338.8     38.3
+   ``echo_ready``    376 ps  284.6     228.0    412.3     115.0
+   Delay inputs      471 ps  111.6     99.2     258.4     47.4
+   ``dly_ready``     471 ps  247.2     184.6    343.8     89.4
+   ``pix_ready``     518 ps  98.2      113.5    218.3     56.9
+   Pixel outputs     518 ps  156.2     144.5    279.2     67.7
+   AHB-Lite inputs   1.5 ns  1,326.5   49.1     1,514.2   25.6
+   AHB-Lite outputs  1.5 ns  1,540.2   137.7    1,638.3   67.8
    ================  ======  ========  =======  ========  =======
 
-The tightest are ``pix_valid`` (setup at SS) and ``ahb_hwdata[2]`` (hold at
+The tightest are ``pix_ready`` (setup at SS) and ``ahb_haddr[4]`` (hold at
 FF). The AHB-Lite inputs include ``hresetn``. ``ahb_htrans[0]`` and
 ``ahb_hwdata[31:12]`` are not read and ``ahb_hrdata[31:24]`` read 0, so they
 have no arcs. ``core_rst_n`` only enters the reset synchronizer.
@@ -111,51 +111,54 @@ budgets hang on the mean register arrival, which ``make views`` writes in
 The top must balance its tree to that figure, so that a top register on a
 port path sees the clock at the clock pin of the slice plus the mean arrival.
 
-.. table:: Register clock arrival in ps, run R11's layout (mean from the
-   committed arrival files, model paths as rise values)
+.. table:: Register clock arrival in ps, run R12's layout (mean from the
+   arrival files, model paths as rise values)
 
    ============  ======  ============  =========  =========  =============
    Clock         Corner  Mean arrival  Model min  Model max  Stock balance
    ============  ======  ============  =========  =========  =============
-   ``core_clk``  SS      325.4         289.6      429.6      447.5
-   ``core_clk``  FF      201.7         173.6      292.6      304.8
-   ``hclk``      SS      104.8         97.4       130.9      138.0
-   ``hclk``      FF      68.3          63.8       82.9       84.2
+   ``core_clk``  SS      322.7         292.5      453.0      472.6
+   ``core_clk``  FF      200.5         179.4      305.1      316.8
+   ``hclk``      SS      103.1         96.0       128.8      135.9
+   ``hclk``      FF      67.0          62.8       81.4       82.7
    ============  ======  ============  =========  =========  =============
 
 The arrival files, like the models, are written without the driving cell
 of the constraints. Sign-off, which keeps that cell on the clock ports,
-reads the mean ``core_clk`` arrival as 349.5 ps at SS and 211.0 ps at FF,
-and ``hclk`` as 126.3 and 76.4 ps (run R11).
+reads the mean ``core_clk`` arrival as 347.2 ps at SS and 209.9 ps at FF,
+and ``hclk`` as 124.3 and 75.0 ps (run R12).
 
 A stock tree builder balances to the model instead. OpenROAD's clock tree
 synthesis takes the insertion delay of a macro clock pin as the mean of the
 rise and fall ``max_clock_tree_path`` (the last column). Its tree then
-clocks the registers of the slice about 122 ps early at SS and 103 ps early
+clocks the registers of the slice about 150 ps early at SS and 116 ps early
 at FF against those of the top. Taking the port slack at the mean less that
-offset (a shift of the figures above, not a separate timing run), R11's
-views would miss five port checks:
+offset (a shift of the figures above, not a separate timing run), R12's
+views would miss six port checks:
 
 =================  =====  ======  ==================  ===================
 Port               Check  Corner  Slack at mean (ps)  Slack at stock (ps)
 =================  =====  ======  ==================  ===================
-``dly_data[80]``   setup  SS      81.2                -40.9
-``pix_ready``      setup  SS      100.2               -21.9
-``echo_valid``     setup  SS      120.8               -1.3
-``pix_data[55]``   hold   FF      67.3                -35.8
-``dly_ready``      hold   FF      97.8                -5.3
+``pix_ready``      setup  SS      98.2                -51.7
+``dly_valid``      setup  SS      111.6               -38.3
+``pix_data[56]``   hold   SS      144.5               -5.4
+``pix_data[56]``   hold   FF      67.7                -48.6
+``dly_ready``      hold   FF      89.4                -26.9
+``echo_ready``     hold   FF      115.0               -1.3
 =================  =====  ======  ==================  ===================
 
 The top should give its tree builder the mean arrival as the insertion
 delay of the macro and check the balance against it once the tree is built.
 
-The smallest hold margins inside the slice are at FF: +6.8 ps in ``func``
-and +3.6 ps in ``shift`` (``core_rst_n`` into the first stage of the
-reset synchronizer, which only the ``shift`` mode times for hold; the
-models, written from the functional constraints, carry a setup arc for
-``core_rst_n`` and no hold arc), run R11 and release run REL1. They were timed on the block alone; a flat timing run at the top
-should confirm them, since a few picoseconds of difference between flat
-and block timing would use up the ``shift`` margin.
+The smallest hold margins inside the slice are at FF: +3.2 ps in ``func``
+(in the echo stage, from a staged beat into the bank write data) and
++1.2 ps in ``shift`` (``core_rst_n`` into the first stage of the reset
+synchronizer, which only the ``shift`` mode times for hold; the models,
+written from the functional constraints, carry a setup arc for
+``core_rst_n`` and no hold arc), run R12. They were timed on the block
+alone. A flat timing run at the top should confirm them, since a few
+picoseconds of difference between flat and block timing would use up
+either margin.
 The models carry no OCV derate and were written without the driving cell of
 the constraints, so the top applies its own derate and input drivers.
 
@@ -185,19 +188,19 @@ the drops of the levels add. The slice takes the share below, and the rest
 is left for the package, bumps and grid of the top. The figures take the
 SRAMs at their stated 3 mW each, so the shares are estimates too.
 
-.. table:: Static drop and workload power of one slice, run R11's layout
+.. table:: Static drop and workload power of one slice, run R12's layout
 
    ====================  =====  ===================  ================  =======
    Figure                Limit  Slice                Left for the top  Run
    ====================  =====  ===================  ================  =======
-   Static drop, VDD      3%     1.94% (estimate)     1.06%             R11
-   Static drop, VSS      3%     2.22% (estimate)     0.78%             R11
-   Power at TT                  79.48 mW (estimate)                    R11
+   Static drop, VDD      3%     2.05% (estimate)     0.95%             R12
+   Static drop, VSS      3%     2.16% (estimate)     0.84%             R12
+   Power at TT                  79.29 mW (estimate)                    R12
    ====================  =====  ===================  ================  =======
 
-The worst drop lies at bank 2's clock buffer (VDD, 13.6 mV) and at a leaf
-clock buffer at (139.8, 98.3) um (VSS, 15.5 mV). Of the power, the banks
-take 48.3 mW at their stated figure and the clock tree 5.4 mW.
+The worst drop of both rails lies at (88.6, 83.4) um, by a register of the
+crossbar (VDD 14.3 mV, VSS 15.1 mV). Of the power, the banks take 48.3 mW
+at their stated figure and the clock tree 5.4 mW.
 
 Scan
 ----
@@ -207,13 +210,13 @@ placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 14 hold only ``core_clk`` flops and chain 15 only ``hclk`` flops, so no
 chain crosses a clock domain. The scan flops (SDFH) have only an inverted
 output, so a chain of odd length returns its input inverted. The lengths,
-8,358 flops in all, are from the stitch of run R11.
+8,365 flops in all, are from the stitch of run R12.
 
 =================================  ============  =====
 Chains                             Clock         Flops
 =================================  ============  =====
-0, 3, 7, 11                        ``core_clk``  545
-1, 2, 4 to 6, 8 to 10, 12 to 14    ``core_clk``  546
+0 to 3, 5 to 8, 10 to 13           ``core_clk``  546
+4, 9, 14                           ``core_clk``  547
 15                                 ``hclk``      172
 =================================  ============  =====
 

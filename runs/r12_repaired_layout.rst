@@ -124,7 +124,7 @@ Hold at SS, TT, FF, ``shift``               +17.6, +8.1, +3.6    +13.2, +5.2, +1
 Worst slew at SS (limit 320 ps)             291 ps               306 ps
 Clock-pin slew at TT (limit 60 ps)          36.9 ps              33.6 ps
 Port register skew, ``core_clk`` at SS      28.5 ps              23.5 ps
-Static drop VDD, VSS (estimate)             1.94%, 2.22%         2.05%, 2.15%
+Static drop VDD, VSS (estimate)             1.94%, 2.22%         2.05%, 2.16%
 Power at TT (estimate)                      79.48 mW             79.29 mW
 Wire length                                 473,165 um           463,802 um
 Faults planted and caught                   5 of 5               5 of 5

@@ -200,7 +200,7 @@ marked R11 were not measured again on R12.
 | Port registers against the mean arrival | within 5% or 30 ps (47.1 ps on `core_clk` in `func`) | 23.5 ps at most (SS); 0 registers over | R12 `clocks` |
 | Slew, capacitance | Liberty's | 0 pins over; worst slew 0.306 ns at SS (limit 0.32), capacitance 10.6 fF (limit 23.0) | R12 `electrical` |
 | Port buffers | at every switching port | pass | R12 `electrical` |
-| Static IR drop | at most 3% per rail | VDD 2.05%, VSS 2.15% (estimate) | R12 `ir` |
+| Static IR drop | at most 3% per rail | VDD 2.05%, VSS 2.16% (estimate) | R12 `ir` |
 | Power, workload at TT | recorded | 79.29 mW (estimate: SRAMs at their stated 3 mW), leakage 1.075 mW | R12 `power` |
 | Router violations | none | 0 (route after pass 7, ECO route after pass 7) | R12 |
 | DRC (kit deck, 77 of 384 windows a draw) | no marker | pass on the default draw; the extra draws of R11 (249 windows in all) were not repeated on R12 | R12 `drc` |
