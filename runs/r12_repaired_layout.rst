@@ -145,3 +145,9 @@ Accumulate loops (``scripts/loop_slack.py`` on the second run, ``func``):
 setup at SS +101.0 ps at worst (lane 3's 36-bit accumulate), the running
 sums +121.2 ps or more (lane 1); hold at FF +20.0 ps or more (lane 7's
 running sum). R11 had +49.2 ps of setup at worst.
+
+A further whole run on the same build without ``--record`` (its own
+``--out``) compared the figures with the recorded rows::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dmas_slice: 31 passed; not applicable: frozen, antenna, levels

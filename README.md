@@ -22,7 +22,9 @@ again from the repaired RTL:
 - the 1.0 grade (941 ps): run R12 (`runs/r12_repaired_layout.rst`), built
   by `make final` from synthesis with the flow of commit 193966c, and
   judged whole by `signoff run signoff/dmas_slice.toml --record`:
-  **SIGNOFF PASS** (see "Targets and results");
+  **SIGNOFF PASS**, and a further whole run without `--record` ended
+  SIGNOFF PASS with 31 passed, `record` 17 of 17 (see "Targets and
+  results");
 - the 1.2 GHz grade (833 ps): run P4, detailed route under way when this
   work stopped; not yet signed off (section "1.2 GHz grade").
 
@@ -75,6 +77,10 @@ changes came from it, and both grades carry them:
   against 320 ps. The stage swaps the drivers of pins within 2% of the
   limit to the LVT twin of the same footprint, which needs no new routing
   (one buffer in R12), and fails unless slew, setup and hold then pass.
+
+Every ECO step of both layouts runs inside `make` (`flow/eco.tcl`,
+`flow/eco_route.tcl`, `flow/eco_vt.tcl`); no ECO script, patch or metal
+change is kept outside the build.
 
 ## 1.2 GHz grade `dmas_slice_1g2` (not yet released)
 
