@@ -90,9 +90,13 @@ synthesis to global route: 55,118 cells and 8,413 flops; setup +1.0 ps at
 placement on estimates; after global route and repair setup -15.8 ps at
 SS (one path, `dly_valid` into the delay port's main clock gate, whose
 clock arrives 175 ps before the mean; the rest within 3.1 ps) and hold
-+12.0 ps, no overflow on any layer. Its detailed route started after
-R12's ECO (the two routes do not fit the machine together) and was under
-way when this work stopped. ECO, GDS and sign-off of P4 are open.
++12.0 ps, no overflow on any layer. Its detailed route, started after
+R12's ECO (the two routes do not fit the machine together), ended with no
+violation after pass 5 in 38 min, and the flow's extraction read setup
+-8.7 ps at SS and hold -11.1 ps at FF (the `dly_valid` path closed). The
+ECO added 10 slew, 1 clock and 21 hold buffers (64 nets to route again)
+and its incremental route was still in its whole-block check attempts
+when this work stopped. GDS, views and sign-off of P4 are open.
 
 The grade's earlier layout P3 (`runs/p3_grade_eco_signoff.rst`) is of the
 RTL before the repair and carries both faults. It was signed off (SIGNOFF
@@ -169,11 +173,8 @@ lie over the bank row, the rest at the north edge and in the keep-out.
 The records map them.
 
 Open for the grade:
-- P4's ECO, GDS, views and whole sign-off run, then `signoff run
-  signoff/dmas_slice_1g2.toml --release` and release 1.1. P4's
-  global-route miss on `dly_valid` into the main clock gate (-15.8 ps)
-  has to close in detailed route and the ECO; P1 had the same kind of
-  miss (-11.7 ps) and closed;
+- P4's ECO route, GDS, views and whole sign-off run in both modes, then
+  `signoff run signoff/dmas_slice_1g2.toml --release` and release 1.1;
 - weaknesses: the ECO's whole-block check can move a corner-spacing
   marker from spot to spot (seven attempts in P3 and G11, four in P2);
   each attempt reroutes all changed nets from the patched layout, and the
