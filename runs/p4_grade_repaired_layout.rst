@@ -5,8 +5,8 @@ The grade ``dmas_slice_1g2`` was laid out again from the RTL of b289cfc in
 ``build/flow_1g2`` by ``make final GRADE=1g2 THREADS=8 ROUTE_THREADS=14``,
 with the flow of c41c236 up to global route. Its detailed route waited for
 run R12's ECO, since two routers do not fit the machine's memory together.
-The run had not finished when this record was written: its ECO route was
-in its whole-block check attempts.
+Its ECO route stopped at attempt 6 on a marker that the driver cannot
+place (below).
 
 ==========================  ==========  ================================================
 Stage                       Run time    Figures (stage log)
@@ -47,4 +47,22 @@ route does not depend on the restart. Attempts 2 and 4 routed and failed
 the whole-block check (15 and 9 spots kept free for the next attempt);
 attempts 1 and 3 added held nets with markers (4 in all).
 
-Not yet run on P4: GDS, views, own checks and every sign-off check.
+Attempt 5 added one more held net with markers (``net8510``). Attempt 6's
+routing session then ended with one marker that no held net explains, and
+the driver stopped, as it must::
+
+    ECO route: 1 markers, 0 held nets in markers with rerouted ones, 0 against obstructions (left to the whole-block check), 1 other markers
+    Error: eco_route.tcl, 226 ECO route: 1 markers that no held net explains, see build/flow_1g2/eco/eco_route_drc.rpt
+
+    violation type: Short
+        srcs: net:VDD net:net7993
+        bbox = (125.7480, 89.8930) - (125.7660, 89.9270) on Layer M3
+
+``net7993`` is a held net that attempt 1 added to the rerouted set. A
+short against the supply, which the routing session holds as special
+wiring, is a kind of marker that the driver has no answer for yet. Its
+cause was not looked into. P4 therefore stops after its ECO repair, with
+no clean ECO route.
+
+Not yet run on P4: a clean ECO route, GDS, views, own checks and every
+sign-off check.

@@ -95,8 +95,10 @@ R12's ECO (the two routes do not fit the machine together), ended with no
 violation after pass 5 in 38 min, and the flow's extraction read setup
 -8.7 ps at SS and hold -11.1 ps at FF (the `dly_valid` path closed). The
 ECO added 10 slew, 1 clock and 21 hold buffers (64 nets to route again)
-and its incremental route was still in its whole-block check attempts
-when this work stopped. GDS, views and sign-off of P4 are open.
+and its incremental route stopped at attempt 6 on one short between
+`VDD` and a rerouted held net on M3, a marker that the route driver does
+not yet resolve (`runs/p4_grade_repaired_layout.rst`). A clean ECO route,
+GDS, views and sign-off of P4 are open.
 
 The grade's earlier layout P3 (`runs/p3_grade_eco_signoff.rst`) is of the
 RTL before the repair and carries both faults. It was signed off (SIGNOFF
@@ -173,7 +175,8 @@ lie over the bank row, the rest at the north edge and in the keep-out.
 The records map them.
 
 Open for the grade:
-- P4's ECO route, GDS, views and whole sign-off run in both modes, then
+- P4's ECO route (stopped on a short to `VDD` at attempt 6), GDS, views
+  and whole sign-off run in both modes, then
   `signoff run signoff/dmas_slice_1g2.toml --release` and release 1.1;
 - weaknesses: the ECO's whole-block check can move a corner-spacing
   marker from spot to spot (seven attempts in P3 and G11, four in P2);
