@@ -16,6 +16,10 @@
 #   nets whose shapes cross that pin's cell are routed too;
 # - the router ends with a marker between a rerouted net and a held one:
 #   that held net is routed too;
+# - the router ends with a rerouted wire against a supply shape (the spot
+#   is hemmed in by held wires and kept-free spots): the held nets with a
+#   shape within 0.1 um of the marker (two or three tracks of M2 to M4),
+#   on its layer or the layers next to it, are routed too;
 # - the whole-block check (ECO_STEP=check) finds a new marker between a
 #   rerouted net and a held one, a rule that the router does not check
 #   against the held shapes: the next attempt keeps a box at that spot free
@@ -23,11 +27,14 @@
 #   routed too.
 # The held nets so added are listed in eco/extra_nets.txt and in the log,
 # the boxes in eco/avoid_boxes.txt; the boxes exist only in the attempts.
+# A box kept free for a held net goes once that net is routed again, since
+# the router then checks the spot itself.
 source flow/common.tcl
 
 set eco_step $::env(ECO_STEP)
 set out [stage_dir eco]
-set max_attempts 8
+# Each attempt takes 15 to 20 minutes at 14 threads on the grade's block
+set max_attempts 12
 
 proc read_names {file} {
   if {![file exists $file]} { return {} }
@@ -105,6 +112,44 @@ proc nets_over_inst {inst} {
   return [lsort -unique $found]
 }
 
+# Held nets with a special shape within near_margin of a box, on its layer
+# and the routing layers next to it
+set near_margin 0.1
+proc held_nets_near {layer_name x1 y1 x2 y2} {
+  global block near_margin
+  set tech [[ord::get_db] getTech]
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} { error "ECO route: unknown layer $layer_name" }
+  set level [$layer getRoutingLevel]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value [list [expr {$x1 - $near_margin}] [expr {$y1 - $near_margin}] \
+    [expr {$x2 + $near_margin}] [expr {$y2 + $near_margin}]] { expr {round($value * $dbu)} }] bx1 by1 bx2 by2
+  set found {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox xMax] < $bx1 || [$sbox xMin] > $bx2 || [$sbox yMax] < $by1 || [$sbox yMin] > $by2} continue
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+          if {$via eq "NULL"} { error "ECO route: via of [$net getName] without a definition" }
+          set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+        } else {
+          set levels [list [[$sbox getTechLayer] getRoutingLevel]]
+        }
+        set hit 0
+        foreach other $levels { if {abs($other - $level) <= 1} { set hit 1 } }
+        if {!$hit} continue
+        lappend found [$net getName]
+        break
+      }
+      if {[lsearch -exact $found [$net getName]] >= 0} break
+    }
+  }
+  return [lsort -unique $found]
+}
+
 if {$eco_step eq "attempt"} {
   set_thread_count $thread_count
   read_layout $out/patched.def
@@ -177,19 +222,21 @@ if {$eco_step eq "attempt"} {
 
   # Markers left between a rerouted net and a held one name the held net.
   # The router's report gives each marker's sources on a line "srcs:", nets
-  # as net:NAME.
+  # as net:NAME, and its box on the line after.
   set handle [open $out/eco_route_drc.rpt]
   set report [read $handle]
   close $handle
   set markers [regexp -all -line -inline {^violation type:.*$} $report]
   set sources [regexp -all -line -inline {^\s*srcs:.*$} $report]
-  if {[llength $sources] != [llength $markers]} {
-    error "ECO route: [llength $markers] markers and [llength $sources] source lines in $out/eco_route_drc.rpt"
+  set boxes_read [regexp -all -line -inline {^\s*bbox = .*$} $report]
+  if {[llength $sources] != [llength $markers] || [llength $boxes_read] != [llength $markers]} {
+    error "ECO route: [llength $markers] markers, [llength $sources] source lines and [llength $boxes_read] boxes in $out/eco_route_drc.rpt"
   }
   set blocking {}
   set unexplained 0
   set at_boxes 0
-  foreach line $sources {
+  set at_supplies 0
+  foreach line $sources box_line $boxes_read {
     set held_nets {}
     set routed_nets {}
     # A marker against an obstruction, with no held net, may be against a
@@ -199,19 +246,32 @@ if {$eco_step eq "attempt"} {
       incr at_boxes
       continue
     }
+    set supplies 0
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet $name]
       if {$net eq "NULL"} { error "ECO route: marker names unknown net $name" }
-      if {[$net getSigType] in {POWER GROUND}} continue
+      if {[$net getSigType] in {POWER GROUND}} { incr supplies; continue }
       if {[$net isSpecial]} { lappend held_nets $name } else { lappend routed_nets $name }
     }
     if {[llength $routed_nets] && [llength $held_nets]} {
       lappend blocking {*}$held_nets
+    } elseif {[llength $routed_nets] && $supplies} {
+      # A rerouted wire left against a supply shape: the router found no
+      # legal way past it among the held wires there, so the held nets
+      # beside the spot are routed too
+      if {![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $box_line -> x1 y1 x2 y2 layer]} {
+        error "ECO route: unread marker box $box_line"
+      }
+      set near [held_nets_near $layer $x1 $y1 $x2 $y2]
+      puts "ECO route: [string trim $line] on $layer at ($x1, $y1): held nets beside it: $near"
+      if {![llength $near]} { incr unexplained; continue }
+      lappend blocking {*}$near
+      incr at_supplies
     } else {
       incr unexplained
     }
   }
-  puts "ECO route: [llength $markers] markers, [llength [lsort -unique $blocking]] held nets in markers with rerouted ones, $at_boxes against obstructions (left to the whole-block check), $unexplained other markers"
+  puts "ECO route: [llength $markers] markers, [llength [lsort -unique $blocking]] held nets in markers with rerouted ones or beside rerouted wires against supplies ($at_supplies such markers), $at_boxes against obstructions (left to the whole-block check), $unexplained other markers"
   if {[llength $blocking]} {
     write_names $out/attempt_result.txt [concat markers [lsort -unique $blocking]]
     exit
@@ -471,6 +531,26 @@ proc carry_result {attempt result} {
   }
   set more [lrange $result 1 end]
   foreach name $more { puts "ECO route: held net $name routed again ([lindex $result 0])" }
+  # A spot was kept free of rerouted wires for a held net's sake, a rule
+  # that the router does not check against held shapes; a net routed again
+  # is checked by the router itself, so its spots are no longer kept
+  set kept_boxes {}
+  set kept_markers {}
+  set dropped 0
+  foreach box [read_names $out/avoid_boxes.txt] key [read_names $out/avoided_markers.txt] {
+    if {$box eq "" || $key eq ""} { error "ECO route: spots and their markers differ in number" }
+    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $key] { set name }]
+    set hit 0
+    foreach name $more { if {$name ni $extra && $name in $names} { set hit 1 } }
+    if {$hit} { incr dropped; continue }
+    lappend kept_boxes $box
+    lappend kept_markers $key
+  }
+  if {$dropped} {
+    puts "ECO route: $dropped spots no longer kept free, their held nets routed again"
+    write_names $out/avoid_boxes.txt $kept_boxes
+    write_names $out/avoided_markers.txt $kept_markers
+  }
   set extra [lsort -unique [concat $extra $more]]
   if {$attempt >= $max_attempts} { error "ECO route: no clean route after $attempt attempts" }
 }
