@@ -515,11 +515,26 @@ and splices their wiring into the patched DEF line for line. The spliced
 layout is then read whole and checked by the router's own check, because
 the router does not check every rule against the held shapes (on a trial
 block, corner spacing between a rerouted clock net and two held nets
-passed in the routing session and failed in the whole-block check). A
-marker between a rerouted net and a held one, or a pin left without access,
-adds that held net to the rerouted set for the next attempt, and the log
-names each one. ``scripts/eco_diff.py`` compares the routed DEF with the
-final one and fails when any net outside the rerouted list differs.
+passed in the routing session and failed in the whole-block check).
+Each attempt starts again from the patched DEF:
+
+- a marker that the routing session leaves between a rerouted net and a
+  held one, or a pin left without access, adds that held net (the held
+  nets over the pin's cell) to the rerouted set for the next attempt;
+- a rerouted wire that the routing session leaves against a supply
+  shape within 0.1 um of a spot kept free for a held net (below), on its
+  layer or the layers next to it, adds that held net, since the spot
+  pushed the wire there (in run P4 a spot two tracks away had pushed a
+  rerouted net onto VDD's via stack on M3);
+- a new marker of the whole-block check between a rerouted wire and a
+  held one keeps a box at that spot free of rerouted wires in the next
+  attempt, and where the spot fails again, adds the held net; a spot
+  kept free for a held net is given up once that net is rerouted, since
+  the router then checks the spot itself.
+
+The log names each added net and spot. ``scripts/eco_diff.py`` compares
+the routed DEF with the final one and fails when any net outside the
+rerouted list differs.
 A DEF carries no database properties, so the repair step writes the
 block's properties (among them the floorplan stage's planned areas, which
 the floorplan check reads) beside the patched DEF, and the check session

@@ -16,10 +16,10 @@
 #   nets whose shapes cross that pin's cell are routed too;
 # - the router ends with a marker between a rerouted net and a held one:
 #   that held net is routed too;
-# - the router ends with a rerouted wire against a supply shape (the spot
-#   is hemmed in by held wires and kept-free spots): the held nets with a
-#   shape within 0.1 um of the marker (two or three tracks of M2 to M4),
-#   on its layer or the layers next to it, are routed too;
+# - the router ends with a rerouted wire against a supply shape within
+#   0.1 um (two or three tracks of M2 to M4) of a spot kept free for a
+#   held net, on its layer or the layers next to it: the spot pushed the
+#   wire there, so that held net is routed too;
 # - the whole-block check (ECO_STEP=check) finds a new marker between a
 #   rerouted net and a held one, a rule that the router does not check
 #   against the held shapes: the next attempt keeps a box at that spot free
@@ -112,39 +112,23 @@ proc nets_over_inst {inst} {
   return [lsort -unique $found]
 }
 
-# Held nets with a special shape within near_margin of a box, on its layer
-# and the routing layers next to it
+# Spots kept free within near_margin of a box, on its layer or the routing
+# layers next to it: their held nets (those not rerouted in this session)
 set near_margin 0.1
-proc held_nets_near {layer_name x1 y1 x2 y2} {
-  global block near_margin
+proc spot_nets_near {layer_name x1 y1 x2 y2} {
+  global out block near_margin
   set tech [[ord::get_db] getTech]
-  set layer [$tech findLayer $layer_name]
-  if {$layer eq "NULL"} { error "ECO route: unknown layer $layer_name" }
-  set level [$layer getRoutingLevel]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [lmap value [list [expr {$x1 - $near_margin}] [expr {$y1 - $near_margin}] \
-    [expr {$x2 + $near_margin}] [expr {$y2 + $near_margin}]] { expr {round($value * $dbu)} }] bx1 by1 bx2 by2
+  set level [[$tech findLayer $layer_name] getRoutingLevel]
   set found {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox xMax] < $bx1 || [$sbox xMin] > $bx2 || [$sbox yMax] < $by1 || [$sbox yMin] > $by2} continue
-        if {[$sbox isVia]} {
-          set via [$sbox getTechVia]
-          if {$via eq "NULL"} { set via [$sbox getBlockVia] }
-          if {$via eq "NULL"} { error "ECO route: via of [$net getName] without a definition" }
-          set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
-        } else {
-          set levels [list [[$sbox getTechLayer] getRoutingLevel]]
-        }
-        set hit 0
-        foreach other $levels { if {abs($other - $level) <= 1} { set hit 1 } }
-        if {!$hit} continue
-        lappend found [$net getName]
-        break
-      }
-      if {[lsearch -exact $found [$net getName]] >= 0} break
+  foreach box [read_names $out/avoid_boxes.txt] key [read_names $out/avoided_markers.txt] {
+    if {$box eq "" || $key eq ""} { error "ECO route: spots and their markers differ in number" }
+    lassign $box spot_layer sx1 sy1 sx2 sy2
+    if {abs([[$tech findLayer $spot_layer] getRoutingLevel] - $level) > 1} continue
+    if {$sx2 < $x1 - $near_margin || $sx1 > $x2 + $near_margin
+        || $sy2 < $y1 - $near_margin || $sy1 > $y2 + $near_margin} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $key] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { lappend found $name }
     }
   }
   return [lsort -unique $found]
@@ -256,14 +240,14 @@ if {$eco_step eq "attempt"} {
     if {[llength $routed_nets] && [llength $held_nets]} {
       lappend blocking {*}$held_nets
     } elseif {[llength $routed_nets] && $supplies} {
-      # A rerouted wire left against a supply shape: the router found no
-      # legal way past it among the held wires there, so the held nets
-      # beside the spot are routed too
+      # A rerouted wire left against a supply shape next to a spot kept
+      # free for a held net: the spot pushed it there, so that held net is
+      # routed too and its spot given up
       if {![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $box_line -> x1 y1 x2 y2 layer]} {
         error "ECO route: unread marker box $box_line"
       }
-      set near [held_nets_near $layer $x1 $y1 $x2 $y2]
-      puts "ECO route: [string trim $line] on $layer at ($x1, $y1): held nets beside it: $near"
+      set near [spot_nets_near $layer $x1 $y1 $x2 $y2]
+      puts "ECO route: [string trim $line] on $layer at ($x1, $y1): held nets of spots kept free beside it: $near"
       if {![llength $near]} { incr unexplained; continue }
       lappend blocking {*}$near
       incr at_supplies
@@ -271,7 +255,7 @@ if {$eco_step eq "attempt"} {
       incr unexplained
     }
   }
-  puts "ECO route: [llength $markers] markers, [llength [lsort -unique $blocking]] held nets in markers with rerouted ones or beside rerouted wires against supplies ($at_supplies such markers), $at_boxes against obstructions (left to the whole-block check), $unexplained other markers"
+  puts "ECO route: [llength $markers] markers, [llength [lsort -unique $blocking]] held nets in markers with rerouted ones or of spots beside rerouted wires against supplies ($at_supplies such markers), $at_boxes against obstructions (left to the whole-block check), $unexplained other markers"
   if {[llength $blocking]} {
     write_names $out/attempt_result.txt [concat markers [lsort -unique $blocking]]
     exit
