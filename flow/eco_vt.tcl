@@ -1,4 +1,5 @@
-# Slew touch-up on the repaired block (stage eco, after its route)
+# Slew and port-skew touch-up on the repaired block (stage eco, after its
+# route)
 #
 # The 1.0 grade's ECO routes the whole block again, which can leave a few
 # pins just over the slew limit on nets that were under the repair's margin
@@ -75,6 +76,107 @@ foreach name [pins_over [expr {0.98 * 320}]] {
   lappend swapped [$inst getName]
 }
 
+# Port registers against the mean clock arrival. Sign-off holds every
+# register on a port path within 5% of the period (or 30 ps, the larger)
+# of the mean register arrival at each corner. The gated branches of the
+# delay port and the echo port run early: in run P4 the branch behind the
+# delay port's main clock gate reached the registers 42.5 ps before the
+# mean at SS, against 41.65 ps allowed at 833 ps. A branch with early port
+# registers first takes a slower flavour for the buffer that its gate
+# drives, which delays the branch as one; a leaf that still holds an
+# early port register then takes a slower flavour for its driver. Neither
+# changes a footprint or a wire. The target is 3 ps inside the bar.
+set skew_limit [expr {max(0.05 * $::env(CORE_PERIOD_PS), 30.0)}]
+set skew_target [expr {$skew_limit - 3.0}]
+set port_registers {}
+set data_inputs [get_ports -filter "direction == input" {echo_* dly_* pix_* ahb_* hresetn core_rst_n scan_in*}]
+foreach cell [concat \
+  [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+
+# {pin offset corner} of each core_clk port register beyond the target
+proc skewed_port_pins {} {
+  global port_registers skew_target corners
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set found {}
+  set worst 0.0
+  foreach corner $corners {
+    set mean [mean_clock_arrival core_clk $corner]
+    dict for {pin times} $latencies {
+      if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+      set offset [expr {[dict get $times $corner] * 1e12 - $mean}]
+      if {abs($offset) > abs($worst)} { set worst $offset }
+      if {abs($offset) > $skew_target} { lappend found [list $pin $offset $corner] }
+    }
+  }
+  return [list $worst $found]
+}
+
+# The cell that drives a pin's net
+proc driver_of {pin} {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} { return "" }
+  return [get_cells -of_objects $drivers]
+}
+
+# The next slower flavour of the same footprint, or ""
+proc slower_master {master_name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[regsub "${from}\$" $master_name $to slower]} { return $slower }
+  }
+  return ""
+}
+
+proc slow_cell {cell reason} {
+  global block skew_swapped
+  set inst [$block findInst [get_full_name $cell]]
+  if {[dict exists $skew_swapped [$inst getName]]} { return 0 }
+  set master [$inst getMaster]
+  set slower_name [slower_master [$master getName]]
+  if {$slower_name eq ""} { return 0 }
+  set slower [[ord::get_db] findMaster $slower_name]
+  if {$slower eq "NULL"} { error "ECO VT: no master $slower_name" }
+  if {[$slower getWidth] != [$master getWidth]} { error "ECO VT: $slower_name differs in width from [$master getName]" }
+  if {![$inst swapMaster $slower]} { error "ECO VT: swap of [$inst getName] to $slower_name failed" }
+  puts "ECO VT: [$inst getName] [$master getName] -> $slower_name, $reason"
+  dict set skew_swapped [$inst getName] 1
+  return 1
+}
+
+set skew_swapped [dict create]
+lassign [skewed_port_pins] worst found
+puts [format "ECO VT: port registers at most %+.1f ps from the mean clock arrival, %d beyond %.1f ps" $worst [llength $found] $skew_target]
+foreach round {branch leaf} {
+  if {![llength $found]} break
+  foreach item $found {
+    lassign $item pin offset corner
+    # Only early registers can be mended by a slower clock cell
+    if {$offset > 0} continue
+    set leaf [driver_of $pin]
+    if {$leaf eq ""} continue
+    if {$round eq "leaf"} {
+      slow_cell $leaf "leaf of [get_full_name $pin] at [format %+.1f $offset] ps ($corner)"
+      continue
+    }
+    # Up the tree to the gate of the branch; the buffer that it drives
+    set cell $leaf
+    set below ""
+    while {$cell ne "" && ![string match ICG* [get_property $cell ref_name]]} {
+      set below $cell
+      set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+      if {[llength $input] != 1} { set cell ""; break }
+      set cell [driver_of $input]
+    }
+    if {$cell eq "" || $below eq ""} continue
+    slow_cell $below "branch of [get_full_name $cell] for [get_full_name $pin] at [format %+.1f $offset] ps ($corner)"
+  }
+  lassign [skewed_port_pins] worst found
+  puts [format "ECO VT: after the %s round, port registers at most %+.1f ps from the mean, %d beyond %.1f ps" $round $worst [llength $found] $skew_target]
+}
+lappend swapped {*}[dict keys $skew_swapped]
+
 set file [open $out/vt_swapped.txt w]
 foreach name $swapped { puts $file $name }
 close $file
@@ -83,9 +185,12 @@ close $file
 set slews [sta::max_slew_violation_count]
 set setup [expr {[get_property [lindex [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 1] 0] slack] * 1.0}]
 set hold [expr {[get_property [lindex [find_timing_paths -path_delay min -scenes FF -sort_by_slack -group_path_count 1] 0] slack] * 1.0}]
-puts [format "ECO VT: %d drivers swapped, %d slew violations, setup %.1f ps at SS, hold %.1f ps at FF" \
-  [llength $swapped] $slews $setup $hold]
+puts [format "ECO VT: %d cells swapped, %d slew violations, setup %.1f ps at SS, hold %.1f ps at FF, port registers at most %+.1f ps from the mean clock arrival" \
+  [llength $swapped] $slews $setup $hold $worst]
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_vt.rpt
 if {$slews} { error "ECO VT: $slews slew violations remain, see $out/electrical_vt.rpt" }
 if {$setup < 0 || $hold < 0} { error "ECO VT: timing missed after the swap" }
+if {abs($worst) > $skew_limit - 1.0} {
+  error [format "ECO VT: a port register lies %+.1f ps from the mean clock arrival, at most %.1f allowed with 1 ps to spare" $worst $skew_limit]
+}
 write_db $out/eco_vt.odb
