@@ -16,16 +16,16 @@ dmas_slice,timed_endpoints,35964
 dmas_slice,wire_length_um,463802
 dmas_slice_1g2,bench_cycles_per_8_pixels,73.24
 dmas_slice_1g2,bench_max_latency_cycles,17
-dmas_slice_1g2,cell_area_um2,8840.12
+dmas_slice_1g2,cell_area_um2,8908.99
 dmas_slice_1g2,core_area_um2,36431
 dmas_slice_1g2,die_area_um2,37276.9
 dmas_slice_1g2,excepted_endpoints,474
 dmas_slice_1g2,exceptions,22
-dmas_slice_1g2,hold_slack_ns,0.005559
+dmas_slice_1g2,hold_slack_ns,0.005398
 dmas_slice_1g2,max_delays_ns,14.166
 dmas_slice_1g2,period_ns,0.833
-dmas_slice_1g2,power_mw,90.3834
-dmas_slice_1g2,setup_slack_ns,0.004862
-dmas_slice_1g2,synth_cells,54301
-dmas_slice_1g2,timed_endpoints,36128
-dmas_slice_1g2,wire_length_um,467260
+dmas_slice_1g2,power_mw,90.3798
+dmas_slice_1g2,setup_slack_ns,0.003265
+dmas_slice_1g2,synth_cells,55074
+dmas_slice_1g2,timed_endpoints,36156
+dmas_slice_1g2,wire_length_um,467582
