@@ -236,10 +236,10 @@ exists, and the other rows stay open until the grade's job runs them.
      - The grade keeps the budgets of 376, 471 and 518 ps. Every port is a
        register at the pin, so the block keeps 287 ps or more inside.
      - Run T2: the grade's ``sdc`` check passes with the same budgets at
-       833 ps on the released layout. Run P3: ``sdc``, ``clocks`` and
-       ``slack`` pass on the grade's own layout (port registers 36.3 ps
-       from the mean arrival, limit 41.7), and ``make check-handoff
-       GRADE=1g2`` meets every budget (``pix_valid`` +42.9 ps at SS).
+       833 ps on the released layout. Run P4: ``sdc``, ``clocks`` and
+       ``slack`` pass on the grade's own layout (port registers 38.4 ps
+       from the mean arrival, limit 41.65), and ``make check-handoff
+       GRADE=1g2`` meets every budget (``pix_valid`` +59.7 ps at SS).
    * - G2
      - The bench set 941 ps and did not read ``+period_ns``, so at 833 ps
        the bench's period item fails, and the power run and the static
@@ -261,7 +261,7 @@ exists, and the other rows stay open until the grade's job runs them.
        in both grades.
      - Run T2: ``sdc``, ``constrained`` and ``exceptions`` pass in both
        grades on the released layout, and the 1.0 grade's timing figures
-       are the release's exactly. Run P3: ``sdc``, ``constrained`` and
+       are the release's exactly. Run P4: ``sdc``, ``constrained`` and
        ``exceptions`` pass on the grade's own layout. Open: the 1.0
        grade's final DEF from a whole rebuild.
    * - G4
@@ -294,9 +294,9 @@ exists, and the other rows stay open until the grade's job runs them.
        estimates, and global route misses by 11.7 ps on stream inputs.
        Run P2 (the same flow by ``make``): routed -4.2 ps setup at SS and
        -9.8 ps hold at FF on the flow's extraction, before the ECO.
-       Run P3: sign-off setup +4.9 ps at SS at 833 ps, every lane's
-       accumulate (+36.5 ps or more) and running sum (+170.4 ps or more)
-       one-cycle paths, hold +5.6 ps at FF in both modes.
+       Run P4: sign-off setup +3.3 ps at SS at 833 ps, every lane's
+       accumulate (+34.9 ps or more) and running sum (+126.3 ps or more)
+       one-cycle paths, hold +5.4 ps at FF in both modes.
    * - G6
      - 3,333 ps is almost exactly four periods of 833 ps, so the fabric
        clock's phase against the core clock moves about 1 ps per fabric
@@ -317,9 +317,9 @@ exists, and the other rows stay open until the grade's job runs them.
        again has its held net rerouted.
      - Run P2: 16 such markers after the first attempt, 8 after the
        third, none after the fourth, and ``scripts/eco_diff.py`` finds only
-       the 199 rerouted nets changed. Run P3: seven attempts to a clean
-       check, and sign-off's ``routing`` finds 0 violations on the final
-       layout.
+       the 199 rerouted nets changed. Run P4: seven attempts to a clean
+       check, 70 rerouted nets changed, and sign-off's ``routing`` finds 0
+       violations on the final layout.
    * - G8
      - Found while checking the grade's hand-off: since the functional SDC
        takes the core period from ``CORE_PERIOD_PS``, the hand-off check
@@ -341,8 +341,8 @@ exists, and the other rows stay open until the grade's job runs them.
      - moderate
      - The repair step writes the block's properties beside the patched
        DEF and the check session restores them before it saves.
-     - Run P3: the floorplan check passes on the final database (start
-       utilization 52.1%), and the planted ``utilization_off`` fault fails
+     - Run P4: the floorplan check passes on the final database (start
+       utilization 52.3%), and the planted ``utilization_off`` fault fails
        it.
    * - G10
      - Found by run D1: sign-off's DRC draws on the grade's layout reach
@@ -356,7 +356,35 @@ exists, and the other rows stay open until the grade's job runs them.
      - Run D1 (``runs/d1_grade_drc_draws.rst``): 20 draws, 0 judged
        violations, 239 windows, the count fails against 249. Run D2
        (``runs/d2_grade_drc_draws_more.rst``): 37 draws in all, 0 judged
-       violations in each, 254 windows, the count passes.
+       violations in each, 254 windows, the count passes. Both ran on
+       P3's layout; P4's sign-off DRC ran on the default draw only.
+   * - G11
+     - Found in run P4's incremental ECO route: a spot kept free of
+       rerouted wires for a held net pushed a rerouted net onto VDD's via
+       stack two tracks away, and the router ended with a short to the
+       supply, for which the route driver had no rule and stopped.
+     - moderate
+     - A rerouted wire left against a supply within 0.1 um of a spot kept
+       free for a held net routes that held net again and gives the spot
+       up. Routing again every held net within 0.1 um (nine nets) was
+       tried first and did not converge (7 to 62 violations over 57
+       passes).
+     - Run P4: attempt 5 added the spot's held net, and the check of
+       attempt 7 was clean; sign-off's ``routing`` reads 0 violations.
+   * - G12
+     - Found by run P4's first whole sign-off run: the registers behind
+       the delay port's main clock gate reached the port registers 42.5
+       ps before the mean arrival at SS, against 41.65 ps allowed (5% of
+       833 ps). The tree builder balances gated branches only coarsely;
+       P3 had 36.3 ps.
+     - serious
+     - The touch-up stage gives the buffer that a gate drives the next
+       slower flavour of the same footprint where its branch holds port
+       registers early by more than the bar less 3 ps, then the leaf
+       driver of any still early; it fails within 1 ps of the bar.
+     - Run P4: two branch buffers to RVT, port registers within 38.4 ps,
+       ``clocks`` passes; setup and hold unchanged in the stage (+6.0 and
+       +5.4 ps). On R12's database the stage swaps no clock cell.
 
 The size goal is the estimate of 50,000 cells in both grades, and
 sign-off's ``size`` check allows 1.5 times the goal, 75,000 cells.

@@ -354,6 +354,18 @@ keeps the default width; its lower resistance is left out, and its insertion
 delay is measured after routing instead. Clock gates sit at each gated lane
 stage and at the holding registers, with their test enable on ``scan_en``.
 
+The tree builder balances the gated branches against the free ones only
+coarsely, and sign-off holds every register on a port path within 5% of
+the period (30 ps at least) of the mean register arrival at each corner.
+The touch-up stage after the ECO (``flow/eco_vt.tcl``) therefore gives the
+buffer that a gate drives the next slower flavour of the same footprint
+where its branch holds port registers early by more than that bar less
+3 ps, and then the leaf driver of any that is still early; no wire
+changes, and the stage fails when a port register lies within 1 ps of the
+bar. Run P4 needed it for the delay port's main and skid gates (worst
+register -42.5 ps at SS before, -38.4 ps after, 41.65 ps allowed at
+833 ps).
+
 Test
 ----
 

@@ -25,14 +25,18 @@ again from the repaired RTL:
   **SIGNOFF PASS**, and a further whole run without `--record` ended
   SIGNOFF PASS with 31 passed, `record` 17 of 17 (see "Targets and
   results");
-- the 1.2 GHz grade (833 ps): run P4, detailed route under way when this
-  work stopped; not yet signed off (section "1.2 GHz grade").
+- the 1.2 GHz grade (833 ps): run P4 (`runs/p4_grade_repaired_layout.rst`),
+  built by `make final GRADE=1g2` from synthesis, whose stages are those of
+  the flow at commit 2a323f7, and judged whole by `signoff run
+  signoff/dmas_slice_1g2.toml --record`: **SIGNOFF PASS**, 30 passed,
+  and a further whole run without `--record` ended SIGNOFF PASS with 31
+  passed, `record` 17 of 17 (section "1.2 GHz grade").
 
 Release 1.0 (commit 611a70b) holds the layout R11 of the RTL before the
 repair and carries both faults. Its proofs (runs REL1 and F1: the final
 DEF byte for byte, SIGNOFF PASS) hold for that RTL only. No release of
-the repaired RTL is made yet, and release 1.1 (the 1.2 GHz grade) waits
-for P4's sign-off. Figures that rest on the kit's typical-only SRAM view
+the repaired RTL is made yet; release 1.1 (the 1.2 GHz grade) now
+needs P4's clean-checkout build and the `--release` run. Figures that rest on the kit's typical-only SRAM view
 or on the SRAMs' stated 3 mW (timing through the banks, power, static
 drop) are estimates.
 
@@ -78,35 +82,55 @@ changes came from it, and both grades carry them:
   limit to the LVT twin of the same footprint, which needs no new routing
   (one buffer in R12), and fails unless slew, setup and hold then pass.
 
+P4 brought two more, which both grades carry and which leave R12's
+layout as it was:
+- the incremental ECO route (the 1.2 GHz grade's): a rerouted wire that
+  an attempt's router leaves against a supply shape within 0.1 um of a
+  spot kept free for a held net routes that held net again and gives the
+  spot up (P4: a kept-free spot had pushed a rerouted net onto VDD's via
+  stack on M3, and the driver stopped there);
+- the touch-up stage also holds the port registers to sign-off's bar on
+  their clock arrival: where a gated branch's port registers lie early by
+  more than the bar less 3 ps, the buffer that its gate drives takes the
+  next slower flavour of the same footprint, then the leaf driver of any
+  register still early (P4: the delay port's main and skid branches, from
+  -42.5 to -38.4 ps at SS against 41.65 ps allowed). On R12's repaired
+  database the stage swaps the same one driver as before and no clock
+  cell.
+
 Every ECO step of both layouts runs inside `make` (`flow/eco.tcl`,
 `flow/eco_route.tcl`, `flow/eco_vt.tcl`); no ECO script, patch or metal
 change is kept outside the build.
 
 ## 1.2 GHz grade `dmas_slice_1g2` (not yet released)
 
-The grade's layout from the repaired RTL is run P4, built by `make final
-GRADE=1g2 THREADS=8 ROUTE_THREADS=14` with the flow of commit c41c236 for
-synthesis to global route: 55,118 cells and 8,413 flops; setup +1.0 ps at
-placement on estimates; after global route and repair setup -15.8 ps at
-SS (one path, `dly_valid` into the delay port's main clock gate, whose
-clock arrives 175 ps before the mean; the rest within 3.1 ps) and hold
-+12.0 ps, no overflow on any layer. Its detailed route, started after
-R12's ECO (the two routes do not fit the machine together), ended with no
-violation after pass 5 in 38 min, and the flow's extraction read setup
--8.7 ps at SS and hold -11.1 ps at FF (the `dly_valid` path closed). The
-ECO added 10 slew, 1 clock and 21 hold buffers (64 nets to route again)
-and its incremental route stopped at attempt 6 on one short between
-`VDD` and a rerouted held net on M3, a marker that the route driver does
-not yet resolve (`runs/p4_grade_repaired_layout.rst`). A clean ECO route,
-GDS, views and sign-off of P4 are open.
+![Routed layout of the grade, run P4: signed off](runs/p4_layout.png)
+
+The grade's layout from the repaired RTL is run P4
+(`runs/p4_grade_repaired_layout.rst`), built by `make final GRADE=1g2
+THREADS=8 ROUTE_THREADS=14` from synthesis: 55,118 cells and 8,413
+flops; after global route and repair setup -15.8 ps at SS on estimates
+(`dly_valid` into the delay port's main clock gate) and hold +12.0 ps, no
+overflow; detailed route clean after pass 5 in 38 min; the flow's
+extraction -8.7 ps setup and -11.1 ps hold. The ECO added 10 slew, 1 clock
+and 21 hold buffers and routed the 64 changed nets and 6 held ones again,
+clean at its seventh attempt, with every other net as routed (`eco_diff`
+PASS). The first whole sign-off run failed only `clocks`: 11 port
+registers behind the delay port's main clock gate lay 42.5 ps before the
+mean arrival, 41.65 ps allowed. With the touch-up stage's port-skew step
+(two branch buffers to RVT, -38.4 ps) the run `signoff run
+signoff/dmas_slice_1g2.toml --record` ended **SIGNOFF PASS**, 30 passed,
+and a further whole run without `--record` SIGNOFF PASS, 31 passed,
+`record` 17 of 17. Every stage of P4 is what the flow at commit 2a323f7 runs; the stages
+ran at the commits that the record names, and no stage's inputs changed
+since. `views_1g2/` and `doc/integration_1g2.rst` are P4's. Figures
+through the banks, power and drop rest on the typical-only SRAM view and
+the SRAMs' stated 3.4 mW: they are estimates.
 
 The grade's earlier layout P3 (`runs/p3_grade_eco_signoff.rst`) is of the
-RTL before the repair and carries both faults. It was signed off (SIGNOFF
-PASS, 30 passed), and its clean-checkout build (run G11) gave its final
-DEF byte for byte. The table below gives P3's figures, which P4 has to
-meet again. `views_1g2/` and `doc/integration_1g2.rst` still hold P3's
-views and figures. Figures through the banks, power and drop rest on the
-typical-only SRAM view and the SRAMs' stated 3.4 mW: they are estimates.
+RTL before the repair and carries both faults; it was signed off, and its
+clean-checkout build (run G11) gave its final DEF byte for byte. P4 has
+not yet been built from a clean checkout.
 
 The grade is the same cell at 833 ps. It has its own design description
 (`design_1g2.json`, which sets the define `DMAS_1G2`), sign-off
@@ -123,27 +147,26 @@ the settings in `flow/grade_1g2.tcl` (`doc/plan.rst`, "Speed grade at
 | Step | Run | Result |
 |---|---|---|
 | Release layout timed at 833 ps | T2 (`runs/t2_r11_at_833.rst`) | 257 endpoints miss at SS, worst -95.0 ps (bank 7's address), accumulates to -58.1 ps, lane 3's running sum -58.8 ps, stream inputs -91.1 ps; hold unchanged |
-| RTL and bench | `make function GRADE=1g2`; P3 `bench`, `gatesim`, `mutants`, `coverage` | 16 of 16 bench items, 24 of 24 gate-level runs; 73.24 cycles per 8 pixels, latency 17; mutants 29 of 30 and 19 of 20; coverage 99.6% lines, 99.5% branches |
-| Placement | P1, commits 695cb0e and 31f28be | WNS +2.2 ps on estimates, 9.70% SLVT (5,525 loop-cone cells over the eight lanes) |
-| Clock tree, global route, detailed route | P1 and P2 (`runs/p2_grade_make_and_eco.rst`, built by `make` from synthesis with equal figures) | 0 overflow; detailed route 0 violations; flow extraction -4.2 ps setup, -9.8 ps hold before the ECO |
-| Incremental ECO | P3, commits b9cd421 to 6ea28f9 | 12 slew, 2 clock and 84 hold buffers (one for `shift`'s `core_rst_n` check); 199 changed and 2 held nets rerouted, 63,819 nets as routed (`scripts/eco_diff.py` PASS); whole-block check clean at the seventh attempt |
-| Setup at SS, 833 ps | P3 `slack` | +4.9 ps (`pix_ready` input; paths through the banks are estimates); TT +75.3, FF +106.4 ps; `shift` +7,059 ps |
-| Hold, `func` and `shift` | P3 `slack` | +21.2, +13.1, +5.6 ps at SS, TT, FF in both modes |
-| Loops, one cycle, all eight lanes | P3, `scripts/loop_slack.py` on the run | setup at SS: accumulate +36.5 ps (lane 5) to +294.4 ps, running sum +170.4 ps (lane 5) or more; hold at FF +18.8 ps (lane 5's accumulate) or more, the same in both modes |
-| Ports (models, `make check-handoff GRADE=1g2`) | P3 | every budget met at 805 ps; `pix_valid` setup +42.9 ps at SS, `ahb_hwdata[2]` hold +21.0 ps at FF (`doc/integration_1g2.rst`) |
-| Clocks, electrical | P3 `clocks`, `electrical` | clock-pin slew 38.2 ps at TT; port skew 36.3 ps (limit 41.7); 0 slew or capacitance violations |
-| Static IR drop at 3.4 mW a bank | P3 `ir` | VDD 2.69%, VSS 2.85% (limit 3%; estimate) |
-| Power at TT | P3 `power`; F1 for 1.0 | 90.38 mW (estimate), of which leakage 1.138 mW; 1.0 leaks 1.074 mW |
-| Routing, DRC, LVS | P3 `routing`, `drc`, `lvs`; D1, D2 | 0 router violations, opens or shorts on 64,020 nets; DRC pass with 0 judged violations on each of 37 draws, 254 distinct windows of 384 (at least 1.0's 249); LVS pass |
-| Own checks | P3, `make own-checks GRADE=1g2` | scan shift (16 chains, 8,406 flops), four-state, SLVT 9.75% (each lane's loop cone 687 to 703 SLVT of 770 to 815 cells), floorplan (start utilization 52.1%), `eco_diff`, hand-off: all pass; the sign-off run plants 7 of 7 faults, `utilization_off` among them |
-| Whole sign-off | P3 (`signoff run signoff/dmas_slice_1g2.toml`, then again with `--record`) | first run: 30 pass, `record` fails (no row yet); with `--record`: SIGNOFF PASS, 30 pass, rows in `runs/signoff.csv` |
+| RTL and bench | `make function GRADE=1g2`; P4 `bench`, `gatesim`, `mutants`, `coverage` | 16 of 16 bench items, 24 of 24 gate-level runs; 73.24 cycles per 8 pixels, latency 17; mutants 29 of 30 and 19 of 20; coverage 99.57% lines, 99.52% branches |
+| Placement | P4 | +1.0 ps on estimates; loop cones on SLVT |
+| Clock tree, global route, detailed route | P4 | 0 overflow; detailed route 0 violations after pass 5; flow extraction -8.7 ps setup, -11.1 ps hold before the ECO |
+| Incremental ECO | P4 | 10 slew, 1 clock and 21 hold buffers; 64 changed and 6 held nets rerouted, 64,709 nets as routed (`scripts/eco_diff.py` PASS); whole-block check clean at the seventh attempt; touch-up: 2 branch buffers to RVT for port skew |
+| Setup at SS, 833 ps | P4 `slack` | +3.3 ps (`dly_valid` into the delay port's main clock gate); TT +87.4, FF +122.2 ps; `shift` +7,033 ps; paths through the banks are estimates |
+| Hold, `func` and `shift` | P4 `slack` | +11.5, +9.6, +5.4 ps at SS, TT, FF in both modes |
+| Loops, one cycle, all eight lanes | P4, `scripts/loop_slack.py` on the run without `--record` | setup at SS: accumulate +34.9 ps (lane 7) to +186.7 ps, running sum +126.3 ps (lane 2) or more; hold at FF +14.7 ps (lane 3's accumulate) or more, the same in both modes |
+| Ports (models, `make check-handoff GRADE=1g2`) | P4 | every budget met at 805 ps; `pix_valid` setup +59.7 ps at SS, `ahb_haddr[4]` hold +25.7 ps at FF (`doc/integration_1g2.rst`) |
+| Clocks, electrical | P4 `clocks`, `electrical` | clock-pin slew 33.5 ps at TT; port registers within 38.4 ps of the mean (limit 41.65); 0 slew or capacitance violations, worst slew 0.281 ns |
+| Static IR drop at 3.4 mW a bank | P4 `ir` | VDD 2.44%, VSS 2.43% (limit 3%; estimate) |
+| Power at TT | P4 `power` | 90.38 mW (estimate) |
+| Routing, DRC, LVS | P4 `routing`, `drc`, `lvs` | 0 router violations, opens or shorts on 64,779 nets; DRC pass on the default draw; LVS pass |
+| Standard cells | P4 `size` | 50,967 in the final netlist, buffers and ties aside (at most 75,000; 50,000 planned); 55,074 synthesised in sign-off's count |
+| Own checks | P4, `make own-checks GRADE=1g2` | scan shift (16 chains, 8,413 flops), four-state, SLVT 10.31% (each lane's loop cone 698 to 714 SLVT of 778 to 811 cells), floorplan (start utilization 52.3%), `eco_diff`, hand-off: all pass; the sign-off run plants 7 of 7 faults |
+| Whole sign-off | P4 (`signoff run signoff/dmas_slice_1g2.toml --record`, then again without) | first run: `clocks` failed (port skew 42.5 ps); after the touch-up, with `--record`: SIGNOFF PASS, 30 pass, rows in `runs/signoff.csv`; a further whole run without `--record`: SIGNOFF PASS, 31 pass, `record` 17 of 17 |
 
 The proofs in `tests/formal` (`make check-copies`, part of `make test`,
 18 s) show that the phase and clear copies leave the function of the
 released RTL unchanged; a copy loading on the wrong enable
 (`tests/faults/phase_copy_enable.patch`) fails them.
-
-![Routed layout of the grade, run P3](runs/p3_layout.png)
 
 The grade's ECO reroutes only the nets that it changes (setting
 `eco_incremental`, off in the 1.0 grade; `doc/plan.rst` gives the method).
@@ -164,7 +187,7 @@ It holds for the RTL before the repair only. From F1: 1.0 leaks 1.074 mW at TT, 
 1.138 mW (6% more); 1.0's loop table (hold at FF the same in both modes,
 +27.5 ps or more) is in the F1 record.
 
-DRC draws on P3's layout (runs D1 and D2, `runs/d1_grade_drc_draws.rst`,
+DRC draws on P3's layout, of the RTL before the repair (runs D1 and D2, `runs/d1_grade_drc_draws.rst`,
 `runs/d2_grade_drc_draws_more.rst`): 37 draws (the default one and
 `--seed` 2 to 28, 46 to 51 and 71 to 73) each pass with 0 judged
 violations, and cover **254 distinct windows of 384** by `make drc-windows
@@ -175,15 +198,19 @@ lie over the bank row, the rest at the north edge and in the keep-out.
 The records map them.
 
 Open for the grade:
-- P4's ECO route (stopped on a short to `VDD` at attempt 6), GDS, views
-  and whole sign-off run in both modes, then
+- P4's build from a clean checkout (`make signoff GRADE=1g2`), then
   `signoff run signoff/dmas_slice_1g2.toml --release` and release 1.1;
-- weaknesses: the ECO's whole-block check can move a corner-spacing
-  marker from spot to spot (seven attempts in P3 and G11, four in P2);
-  each attempt reroutes all changed nets from the patched layout, and the
-  route step took 3 h 8 min in G11; a clean build of the grade takes
-  about 6 h 40 min alone, more than one working session, and two detailed
-  routes (23 and 25 GB) do not fit the machine's 47 GB together.
+- P4's sign-off DRC ran on the default draw only (77 windows of 384);
+  the 37 draws above were P3's;
+- weaknesses: the ECO's whole-block check moves corner-spacing markers
+  from spot to spot (seven attempts in P3, G11 and P4), since the router
+  does not check that rule against the held wires; P4's route step took
+  about 2 h 10 min of attempts over two restarts. Setup at SS is +3.3 ps,
+  on the enable of the delay port's main clock gate, whose clock arrives
+  early; the gated branches run about 35 to 42 ps before the mean, a
+  balance that the tree builder does not reach and the touch-up only
+  trims. Two detailed routes (23 and 25 GB) do not fit the machine's
+  47 GB together.
 
 ## Targets and results
 
@@ -228,7 +255,7 @@ marked R11 were not measured again on R12.
 | Own checks caught when planted (`[[fault]]`) | 5 of 5 | 5 of 5 | R12 `faults` |
 
 The run records in `runs/` give the tool lines behind each figure
-(`runs/runs.csv` is the table; `runs/r12_repaired_layout.rst`, `runs/v1_fault_tests.rst`, `runs/b1_bench_period.rst`, `runs/rel1_release.rst`, `runs/r11_closure.rst`, `runs/r10_global_route.rst`,
+(`runs/runs.csv` is the table; `runs/p4_grade_repaired_layout.rst`, `runs/r12_repaired_layout.rst`, `runs/v1_fault_tests.rst`, `runs/b1_bench_period.rst`, `runs/rel1_release.rst`, `runs/r11_closure.rst`, `runs/r10_global_route.rst`,
 `runs/c1_correlation.rst`, `runs/r9_closure_layout.rst`, `runs/s2_signoff.rst`,
 `runs/e1_eco.rst`, `runs/r8_detailed_route.rst` and `runs/i1_feed_points.rst`
 the recent runs).
@@ -239,7 +266,8 @@ Closed:
 - the specification (`doc/interface.rst`), the plan with its floorplan,
   clocking, levels, timing exceptions and RTL freeze (`doc/plan.rst`), the
   review table (`doc/design_review.rst`) and the integration notes for the
-  top-level owner (`doc/integration.rst`, figures of R12's layout);
+  top-level owner (`doc/integration.rst`, figures of R12's layout, and
+  `doc/integration_1g2.rst`, figures of P4's);
 - the full-size RTL of every unit with the repair of b289cfc, the
   reference model and the bench, whose tests of the two faults fail on the
   RTL before it (run V1); the function checks pass on both grades, with
@@ -249,19 +277,24 @@ Closed:
   figures); the repair is the one later change to the shared RTL;
 - the 1.0 grade on the repaired RTL: run R12's whole sign-off run passes
   with an empty pending list, and its own checks pass;
+- the 1.2 GHz grade on the repaired RTL: run P4's whole sign-off run
+  passes in both modes at every corner with an empty pending list, and
+  its own checks pass;
 - the size bar: the locked limits plan 50,000 cells, and sign-off's `size`
-  check allows 75,000 (R12: 50,530 in the final netlist);
-- the hand-off views of the 1.0 grade: `views/` holds R12's LEF, models and
-  arrivals, which pass sign-off's `rebuilt` check and `make check-handoff`;
+  check allows 75,000 (R12: 50,530 in the final netlist, P4: 50,967);
+- the hand-off views: `views/` holds R12's LEF, models and arrivals and
+  `views_1g2/` P4's, which pass sign-off's `rebuilt` check and `make
+  check-handoff`;
 - the project's own checks: scan shift through all 16 chains, four-state
   reset (RTL and final netlist), SLVT share, floorplan rules, hand-off
   views; each was seen to fail once on a damaged input, and the sign-off
-  run plants those faults again (5 of 5 in R12);
+  run plants those faults again (5 of 5 in R12, 7 of 7 in P4);
 - release 1.0 as made at 611a70b (run REL1), for the RTL before the repair.
 
 Open:
-- the 1.2 GHz grade's layout P4 from the repaired RTL: ECO, GDS, views and
-  sign-off, then release 1.1 (section "1.2 GHz grade");
+- the 1.2 GHz grade: P4's clean-checkout build and release 1.1, its
+  sign-off DRC beyond the default draw, and its weaknesses (section "1.2
+  GHz grade");
 - no release of the 1.0 grade's repaired layout R12 is made, and R12's
   clean-checkout rebuild by `make signoff` has not been run;
 - weaknesses of the 1.0 grade:
@@ -313,7 +346,7 @@ grades, the 1.0 grade's flow through global placement with
 | `make place`, `make groute` | the flow to placement or global route |
 | `make cts`, `make route` | clock tree, global and detailed routing |
 | `make eco` | timing of the extracted routed block, and where it misses the margins a repair (slew buffers on the extracted parasitics, clock leaf splits at TT, setup and hold) routed again from the guides |
-| `make final`, `make views` | the slew touch-up after the ECO (drivers of pins within 2% of the limit to their LVT twin, no new routing), fill, GDS and layout pictures; hand-off views (abstract LEF, SS and FF Liberty, netlist, SPEF, SDC) |
+| `make final`, `make views` | the touch-up after the ECO (drivers of pins within 2% of the slew limit to their LVT twin; buffers of gated clock branches whose port registers run early to their slower twin; no new routing), fill, GDS and layout pictures; hand-off views (abstract LEF, SS and FF Liberty, netlist, SPEF, SDC) |
 | `make own-checks` | scan shift, four-state reset, SLVT share and floorplan checks on the final layout, and `make check-handoff` |
 | `make update-views`, `make check-handoff` | copy the hand-off views into `views/`; read them as the top level does |
 | `make signoff` | everything to GDS, the own checks and the whole `signoff` run |
