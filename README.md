@@ -20,8 +20,10 @@ each, which fails on the RTL before the repair. Both grades are laid out
 again from the repaired RTL:
 
 - the 1.0 grade (941 ps): run R12 (`runs/r12_repaired_layout.rst`), built
-  by `make final` from synthesis with the flow of commit 193966c, and
-  judged whole by `signoff run signoff/dmas_slice.toml --record`:
+  by `make final` from synthesis with the flow of commit 193966c (the
+  flow's later changes act on the incremental ECO route, which this grade
+  does not run, and on the touch-up, which swaps the same one driver on
+  R12's database), and judged whole by `signoff run signoff/dmas_slice.toml --record`:
   **SIGNOFF PASS**, and a further whole run without `--record` ended
   SIGNOFF PASS with 31 passed, `record` 17 of 17 (see "Targets and
   results");
@@ -35,16 +37,16 @@ again from the repaired RTL:
 Release 1.0 (commit 611a70b) holds the layout R11 of the RTL before the
 repair and carries both faults. Its proofs (runs REL1 and F1: the final
 DEF byte for byte, SIGNOFF PASS) hold for that RTL only. No release of
-the repaired RTL is made yet; release 1.1 (the 1.2 GHz grade) now
-needs P4's clean-checkout build and the `--release` run. Figures that rest on the kit's typical-only SRAM view
-or on the SRAMs' stated 3 mW (timing through the banks, power, static
-drop) are estimates.
+the repaired RTL is made yet; release 1.1 (the 1.2 GHz grade) now needs
+P4's clean-checkout build and the `--release` run. Figures that rest on
+the kit's typical-only SRAM view or on the SRAMs' stated 3 mW (timing
+through the banks, power, static drop) are estimates.
 
 ## Release 1.0
 
 | Item | |
 |---|---|
-| Commit | 611a70b (the design, flow, constraints, views and sign-off configuration; later commits change documents and the testbench only) |
+| Commit | 611a70b (the design, flow, constraints, views and sign-off configuration of the release) |
 | Build | `make signoff THREADS=8 ROUTE_THREADS=14` from a clean checkout with an empty `build/`: SIGNOFF PASS, own checks pass (`runs/rel1_release.rst`) |
 | Release verdict | `signoff run signoff/dmas_slice.toml --release`: SIGNOFF PASS, 31 checks, `lock` and `record` (17 of 17) among them |
 | Closed | every target of the table below; `signoff/pending` empty |
