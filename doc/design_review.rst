@@ -357,7 +357,9 @@ exists, and the other rows stay open until the grade's job runs them.
        violations, 239 windows, the count fails against 249. Run D2
        (``runs/d2_grade_drc_draws_more.rst``): 37 draws in all, 0 judged
        violations in each, 254 windows, the count passes. Both ran on
-       P3's layout; P4's sign-off DRC ran on the default draw only.
+       P3's layout. Run D3 (``runs/d3_p4_drc_draws.rst``), on P4's
+       layout: 27 draws, 0 judged violations in each, 238 windows, the
+       count fails against 249 (open).
    * - G11
      - Found in run P4's incremental ECO route: a spot kept free of
        rerouted wires for a held net pushed a rerouted net onto VDD's via

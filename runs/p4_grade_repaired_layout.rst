@@ -154,7 +154,7 @@ size            50,967 cells in the final netlist, buffers and ties aside (at
 ir              VDD 2.44%, VSS 2.43% (limit 3%; estimate, 3.4 mW a bank)
 power           90.38 mW at TT on the workload (estimate)
 routing         0 violations, 0 opens, 0 shorts on 64,779 signal nets
-drc, lvs        pass (default draw)
+drc, lvs        pass (default draw; 26 more draws in run D3)
 function        bench 16 of 16, gatesim 24 of 24, mutants 29 of 30 and 19 of
                 20, coverage 99.57% of lines and 99.52% of branches
 faults          7 of 7 planted faults caught by the own checks

@@ -41,3 +41,4 @@ g11,2026-12-24,"3f7a5c6 (clean clone, grade)","the grade by make signoff GRADE=1
 v1,2026-12-25,b44a52a (bench) on b289cfc and 6f7881c (RTL),"tests of the two RTL faults (echo release at the window's far edge in overrun, a fabric reset cutting a CTRL write in fabric_reset): both fail on 6f7881c and pass on b289cfc at 941 and 833 ps, 336 of 336 runs each way over seven periods and 24 seeds; make function passes on both grades (mutants 29 of 30 and 19 of 20, coverage 99.57% and 99.51%)",not run,not run,not run,not run,not run,not read
 r12,2026-12-25,193966c,"1.0 grade laid out again from the repaired RTL: global route 0 overflow on every layer (a 2D edge listed by the incremental report, judged by a whole route not kept); detailed route 0 violations after pass 7; ECO 6 slew, 1 clock and 53 hold buffers, whole block routed again; touch-up swapped one driver to LVT for 11 pins at 321.6 ps; SIGNOFF PASS (30 passed) with --record",+24.9 ps (SS),0.0 ps,+1.2 ps (shift at FF),0,0 router violations; 0 judged DRC markers (default draw),"8781 um2 of cells, 55.4% with the SRAMs"
 p4,2026-12-25,"c41c236 (to global route), 193966c (to ECO repair), e62b5a6 (ECO route), 2a323f7 (touch-up)","1.2 GHz grade from the repaired RTL: 55,118 cells; global route -15.8 ps setup, +12.0 ps hold, 0 overflow; detailed route 0 violations after pass 5; flow extraction -8.7 ps setup, -11.1 ps hold; ECO 10 slew, 1 clock and 21 hold buffers, 64 nets; incremental ECO route clean at attempt 7 with 6 held nets rerouted (eco_diff PASS, 70 nets); first whole sign-off failed clocks (port registers 42.5 ps early, 41.65 allowed); touch-up slowed the main and skid gates' branch buffers (-38.4 ps); SIGNOFF PASS (30 passed) with --record",+3.3 ps (sign-off SS),0.0 ps,+5.4 ps (func and shift FF),0,0 router violations (sign-off routing); DRC default draw and LVS pass,8909 um2 of cells
+d3,2026-12-25,2dcf79f (P4's layout),"sign-off DRC draws on P4's layout, default and --seed 2 to 27: every draw passes with 0 judged violations; 238 distinct windows of 384, make drc-windows fails against 249",not measured,not measured,not measured,not measured,0 judged DRC violations in each of 27 draws,not measured

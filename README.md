@@ -160,7 +160,7 @@ the settings in `flow/grade_1g2.tcl` (`doc/plan.rst`, "Speed grade at
 | Clocks, electrical | P4 `clocks`, `electrical` | clock-pin slew 33.5 ps at TT; port registers within 38.4 ps of the mean (limit 41.65); 0 slew or capacitance violations, worst slew 0.281 ns |
 | Static IR drop at 3.4 mW a bank | P4 `ir` | VDD 2.44%, VSS 2.43% (limit 3%; estimate) |
 | Power at TT | P4 `power` | 90.38 mW (estimate) |
-| Routing, DRC, LVS | P4 `routing`, `drc`, `lvs` | 0 router violations, opens or shorts on 64,779 nets; DRC pass on the default draw; LVS pass |
+| Routing, DRC, LVS | P4 `routing`, `drc`, `lvs`; D3 (`runs/d3_p4_drc_draws.rst`) | 0 router violations, opens or shorts on 64,779 nets; DRC pass with 0 judged violations on each of 27 draws (the default and `--seed` 2 to 27), 238 distinct windows of 384, so `make drc-windows GRADE=1g2` fails against 249; LVS pass |
 | Standard cells | P4 `size` | 50,967 in the final netlist, buffers and ties aside (at most 75,000; 50,000 planned); 55,074 synthesised in sign-off's count |
 | Own checks | P4, `make own-checks GRADE=1g2` | scan shift (16 chains, 8,413 flops), four-state, SLVT 10.31% (each lane's loop cone 698 to 714 SLVT of 778 to 811 cells), floorplan (start utilization 52.3%), `eco_diff`, hand-off: all pass; the sign-off run plants 7 of 7 faults |
 | Whole sign-off | P4 (`signoff run signoff/dmas_slice_1g2.toml --record`, then again without) | first run: `clocks` failed (port skew 42.5 ps); after the touch-up, with `--record`: SIGNOFF PASS, 30 pass, rows in `runs/signoff.csv`; a further whole run without `--record`: SIGNOFF PASS, 31 pass, `record` 17 of 17 |
@@ -202,7 +202,8 @@ The records map them.
 Open for the grade:
 - P4's build from a clean checkout (`make signoff GRADE=1g2`), then
   `signoff run signoff/dmas_slice_1g2.toml --release` and release 1.1;
-- P4's sign-off DRC ran on the default draw only (77 windows of 384);
+- P4's DRC windows: 27 draws, each clean, cover 238 of 384 windows
+  (run D3), under the 249 that `make drc-windows` asks for, which fails;
   the 37 draws above were P3's;
 - weaknesses: the ECO's whole-block check moves corner-spacing markers
   from spot to spot (seven attempts in P3, G11 and P4), since the router
@@ -257,7 +258,7 @@ marked R11 were not measured again on R12.
 | Own checks caught when planted (`[[fault]]`) | 5 of 5 | 5 of 5 | R12 `faults` |
 
 The run records in `runs/` give the tool lines behind each figure
-(`runs/runs.csv` is the table; `runs/p4_grade_repaired_layout.rst`, `runs/r12_repaired_layout.rst`, `runs/v1_fault_tests.rst`, `runs/b1_bench_period.rst`, `runs/rel1_release.rst`, `runs/r11_closure.rst`, `runs/r10_global_route.rst`,
+(`runs/runs.csv` is the table; `runs/p4_grade_repaired_layout.rst`, `runs/d3_p4_drc_draws.rst`, `runs/r12_repaired_layout.rst`, `runs/v1_fault_tests.rst`, `runs/b1_bench_period.rst`, `runs/rel1_release.rst`, `runs/r11_closure.rst`, `runs/r10_global_route.rst`,
 `runs/c1_correlation.rst`, `runs/r9_closure_layout.rst`, `runs/s2_signoff.rst`,
 `runs/e1_eco.rst`, `runs/r8_detailed_route.rst` and `runs/i1_feed_points.rst`
 the recent runs).
@@ -294,8 +295,9 @@ Closed:
 - release 1.0 as made at 611a70b (run REL1), for the RTL before the repair.
 
 Open:
-- the 1.2 GHz grade: P4's clean-checkout build and release 1.1, its
-  sign-off DRC beyond the default draw, and its weaknesses (section "1.2
+- the 1.2 GHz grade: P4's clean-checkout build and release 1.1, its DRC
+  windows (238 of 384 drawn, `make drc-windows` fails against 249), and
+  its weaknesses (section "1.2
   GHz grade");
 - no release of the 1.0 grade's repaired layout R12 is made, and R12's
   clean-checkout rebuild by `make signoff` has not been run;
